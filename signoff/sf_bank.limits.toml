@@ -1,0 +1,35 @@
+# ----------------------------------------------------------------------
+# sf_bank.limits.toml  Bank partition limits from the specification
+# ----------------------------------------------------------------------
+
+kind = "block"
+kit  = "asap7"
+
+# Twice the planned 20,000 cells of one bank
+cells = 40000
+
+# Functional clock, 850 MHz at SS
+[[timing.clock]]
+name           = "clk"
+modes          = ["func"]
+period_ns      = 1.176
+uncertainty_ns = [0.008, 0.035]
+
+# Scan shift at 100 MHz
+[[timing.clock]]
+name           = "clk"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+# 3% at 1.25 times workload power is 2.4% at workload power, 0.7% of it inside a bank
+[limits]
+ir_drop_pct = 0.7
+
+[routing]
+top_layer = "M6"
+
+# Macro power for IR analysis
+[power]
+macro_mw.fakeram_256x128 = 2.5
+macro_mw.fakeram7_256x34 = 0.8
