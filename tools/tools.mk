@@ -1,0 +1,183 @@
+# ----------------------------------------------------------------------
+# tools.mk  How make calls synthesis, layout, simulation and equivalence
+# ----------------------------------------------------------------------
+
+GATESYN      ?= gatesyn
+LAYPNR       ?= laypnr
+POPPY        ?= poppy
+EQCHECK      ?= eqcheck
+VERILATOR    ?= verilator
+TOOL_THREADS ?= 4
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SYNTH_DIR    ?= $(BUILD_DIR)/synth
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# ----------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------
+
+ASAP7_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+MACROS        := fakeram_256x128 fakeram7_256x34 fakeregfile_32x46 fakeregfile_64x64
+
+# Slow corner. The RVT sequential library comes first, because it sets the
+# units (ps, fF) and is the only one read for flops and clock gates.
+# Macros come last: their libraries are in ns and typical only.
+SLOW_LIBS := $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+SLOW_LIBS += $(foreach vt,RVT LVT SLVT,\
+               $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+               $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+               $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+               $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+SLOW_LIBS += $(foreach macro,$(MACROS),$(ASAP7_LIB_DIR)/$(macro).lib)
+
+SYNTH_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+SYNTH_LEFS += $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SYNTH_LEFS += $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# Kit models of the clock gate, with the latch primitive that it uses
+CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+CELL_MODELS += $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+
+# ----------------------------------------------------------------------
+# Synthesis, one level at a time
+# ----------------------------------------------------------------------
+
+BANK_NETLIST := $(SYNTH_DIR)/sf_bank/sf_bank.v
+TOP_NETLIST  := $(SYNTH_DIR)/iapetus_sf/iapetus_sf.v
+
+# Each level's netlist, reference, stages and reports land in its own folder.
+# Under --run-record the exit code tells how the run ended, so a constraint
+# that fails to run also stops make.
+define synthesize
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	@echo "synthesis of $(LEVEL_TOP) in $(@D)"
+	@env PLATFORM_DIR='$(PLATFORM_DIR)' \
+	    SYNTH_TOP='$(LEVEL_TOP)' \
+	    SYNTH_FILES='$(LEVEL_FILES)' \
+	    SYNTH_SDC='$(LEVEL_SDC)' \
+	    SYNTH_OUT='$(@D)' \
+	    SYNTH_LIBS='$(SLOW_LIBS) $(LEVEL_LIBS)' \
+	    SYNTH_LEFS='$(SYNTH_LEFS)' \
+	    SYNTH_BLACKBOXES='$(LEVEL_BOXES)' \
+	    SYNTH_RESETS='$(LEVEL_RESETS)' \
+	    SYNTH_THREADS='$(TOOL_THREADS)' \
+	  $(GATESYN) --run-record $(@D)/synth.run.json tools/synth.tcl > $(@D)/synth.log 2>&1 \
+	  || { grep -v 'SV-265' $(@D)/synth.log | tail -n 20; exit 1; }
+	@cat $(@D)/vt_share.txt
+endef
+
+$(BANK_NETLIST): LEVEL_TOP    = sf_bank
+$(BANK_NETLIST): LEVEL_FILES  = $(BANK_RTL)
+$(BANK_NETLIST): LEVEL_SDC    = $(BANK_SDC)
+$(BANK_NETLIST): LEVEL_RESETS = $(BANK_RESETS)
+$(BANK_NETLIST): LEVEL_BOXES  =
+$(BANK_NETLIST): LEVEL_LIBS   =
+$(BANK_NETLIST): $(BANK_RTL) $(BANK_SDC) tools/synth.tcl
+	$(synthesize)
+
+# The bank is a hardened partition: a black box here, timed by its own
+# Liberty view once the bank's layout has written one
+$(TOP_NETLIST): LEVEL_TOP    = iapetus_sf
+$(TOP_NETLIST): LEVEL_FILES  = $(TOP_RTL)
+$(TOP_NETLIST): LEVEL_SDC    = $(TOP_SDC)
+$(TOP_NETLIST): LEVEL_RESETS = $(TOP_RESETS)
+$(TOP_NETLIST): LEVEL_BOXES  = sf_bank
+$(TOP_NETLIST): LEVEL_LIBS   = $(wildcard $(BANK_LIB))
+$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(wildcard $(BANK_LIB)) tools/synth.tcl
+	$(synthesize)
+
+# ----------------------------------------------------------------------
+# Equivalence of a netlist to the RTL
+# ----------------------------------------------------------------------
+
+# The checker refuses paths through links and inputs in its working folder,
+# so it runs in the real synthesis folder with each level's files one below.
+# LEVEL_CANDIDATE is the synthesized netlist unless BANK_CANDIDATE or
+# TOP_CANDIDATE names another (a layout's netlist, for example).
+BANK_CANDIDATE ?= $(BANK_NETLIST)
+TOP_CANDIDATE  ?= $(TOP_NETLIST)
+
+define prove
+	cp $(LEVEL_CANDIDATE) $(@D)/candidate.v
+	@printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['$(LEVEL_TOP)/reference.v', '$(LEVEL_TOP)/reference.v.boxes']" \
+	  "  - ['$(LEVEL_TOP)/candidate.v', '$(LEVEL_TOP)/reference.v.boxes']" \
+	  "verilog_design1_top: '$(LEVEL_TOP)'" \
+	  "verilog_design2_top: '$(LEVEL_TOP)'" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS) $(LEVEL_LIBS),'$(abspath $(lib))'))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: [$(subst $(space),$(comma) ,$(foreach clock,$(LEVEL_CLOCKS),'$(clock)'))]" \
+	  $(if $(word 2,$(LEVEL_CLOCKS)),"control_rule: off") \
+	  "hints: ['$(LEVEL_TOP)/stages']" \
+	  "threads: $(TOOL_THREADS)" \
+	  "budget_wall_s: 3600" \
+	  "report_json: '$(LEVEL_TOP)/equiv.json'" \
+	  "log_file: '$(LEVEL_TOP)/equiv.log'" \
+	  > $(@D)/equiv.yaml
+	rm -f $@
+	@echo "equivalence of $(LEVEL_CANDIDATE) to the RTL of $(LEVEL_TOP)"
+	@cd "$$(realpath $(SYNTH_DIR))" && $(EQCHECK) --config $(LEVEL_TOP)/equiv.yaml > $(LEVEL_TOP)/equiv.out 2>&1 \
+	  || { tail -n 3 $(LEVEL_TOP)/equiv.out; exit 1; }
+	@tail -n 1 $(@D)/equiv.out > $@
+	@cat $@
+endef
+
+$(SYNTH_DIR)/sf_bank/equiv.pass: LEVEL_TOP       = sf_bank
+$(SYNTH_DIR)/sf_bank/equiv.pass: LEVEL_CANDIDATE = $(BANK_CANDIDATE)
+$(SYNTH_DIR)/sf_bank/equiv.pass: LEVEL_CLOCKS    = $(BANK_CLOCKS)
+$(SYNTH_DIR)/sf_bank/equiv.pass: LEVEL_LIBS      =
+$(SYNTH_DIR)/sf_bank/equiv.pass: $(BANK_NETLIST) $(BANK_CANDIDATE)
+	$(prove)
+
+$(SYNTH_DIR)/iapetus_sf/equiv.pass: LEVEL_TOP       = iapetus_sf
+$(SYNTH_DIR)/iapetus_sf/equiv.pass: LEVEL_CANDIDATE = $(TOP_CANDIDATE)
+$(SYNTH_DIR)/iapetus_sf/equiv.pass: LEVEL_CLOCKS    = $(TOP_CLOCKS)
+$(SYNTH_DIR)/iapetus_sf/equiv.pass: LEVEL_LIBS      = $(wildcard $(BANK_LIB))
+$(SYNTH_DIR)/iapetus_sf/equiv.pass: $(TOP_NETLIST) $(TOP_CANDIDATE)
+	$(prove)
+
+# ----------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------
+
+# An OpenROAD Tcl script, run to its end: $(call layout,SCRIPT,LOG)
+layout = $(LAYPNR) -exit -no_splash -threads $(TOOL_THREADS) -log $(2) $(1)
+
+# ----------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------
+
+# Four-state run of sources, models and a testbench:
+# $(call simulate,FILES,TOP,SEED,LOG)
+simulate = $(POPPY) sim --threads $(TOOL_THREADS) --timescale 1ns/1ps --seed $(3) --top $(2) $(1) > $(4) 2>&1
+
+# Two-state run as sign-off builds it: $(call verilate,FILES,TOP,FOLDER,LOG)
+verilate = $(VERILATOR) --binary --timing --build-jobs $(TOOL_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+             --timescale 1ns/1ps --top-module $(2) -Mdir $(3) $(1) > $(3).build.log 2>&1 && $(3)/V$(2) > $(4) 2>&1
+
+# Unit testbench of the wrappers and the BIST engine, in both simulators
+UNITS_DIR   := $(SYNTH_DIR)/units
+UNITS_FILES := tests/units/sf_units_tb.sv $(COMMON_RTL) $(MODEL_RTL)
+
+$(UNITS_DIR)/verilator.log: $(UNITS_FILES)
+	mkdir -p $(UNITS_DIR)
+	rm -rf $(UNITS_DIR)/verilator
+	$(call verilate,$(UNITS_FILES) $(CELL_MODELS),sf_units_tb,$(UNITS_DIR)/verilator,$@.run) \
+	  || { tail -n 20 $@.run; exit 1; }
+	grep -qx 'UNITS PASS' $@.run
+	mv $@.run $@
+
+$(UNITS_DIR)/simulator.log: $(UNITS_FILES)
+	mkdir -p $(UNITS_DIR)
+	$(call simulate,$(UNITS_FILES) $(CELL_MODELS),sf_units_tb,1,$@.run) \
+	  || { tail -n 20 $@.run; exit 1; }
+	grep -qx 'UNITS PASS' $@.run
+	mv $@.run $@
