@@ -1,0 +1,223 @@
+.. ----------------------------------------------------------------------
+.. design_review.rst  Faults found in the plan and their fixes
+.. ----------------------------------------------------------------------
+
+============================
+IAPETUS-SF Design Review
+============================
+
+1 Findings
+==========
+
+The plan was worked through concrete failing cases before design work
+began (DR-01 to DR-12), and again after its fixes had changed the
+architecture (DR-13 to DR-18). Each fault found is listed in the table
+below with its severity, its fix and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 30 17 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+     - State
+   * - DR-01
+     - Y (line L2, set 17) issues while an older X waits behind another
+       entry on line L1. X then issues to set 17 before Y's write, rewrites
+       the set from stale data and drops Y's new way, and Y's agent holds
+       L2 untracked.
+     - high
+     - The set-busy check covers every access in flight to that set,
+       whatever its age.
+     - ``test=set_busy_any_age``, pipeline model
+     - open
+   * - DR-02
+     - V (read unique, coarse hit in region R) holds its completion for
+       responses or ``cmp_credit``. A misses in the same set and evicts R,
+       and A's region snoop reaches an agent before V's completion, which
+       leaves that agent owning a line of R that nothing tracks.
+     - high
+     - Region invalidation snoops wait until every entry of that region
+       whose result has returned has sent its completion.
+     - ``test=region_inval_after_completion``, message model
+     - open
+   * - DR-03
+     - After A evicts coarse region R, an older waiting V or a younger B to
+       a line of R issues, misses because R is gone and completes unique
+       while an agent of R's groups still holds the line.
+     - high
+     - The evicting entry keeps R in its match field until its last
+       response, and every entry of R waits for it, whatever its age.
+     - ``test=evicted_region_wait``, both models
+     - open
+   * - DR-04
+     - Access A starts at edge 3 and writes at edge 7. Access B to the same
+       bank starts at edge 6 and reads at edge 7, on the edge of A's write.
+     - medium
+     - A start is refused one or three edges after another start in the
+       same bank, and an idle bank starts on any edge. Fixed start parity
+       was rejected because it costs the idle case a cycle.
+     - ``test=bank_slot_spacing`` assertion in the bank, ``test=latency``
+       on both parities
+     - open
+   * - DR-05
+     - The completion needs fields held in the 32x46 macros, whose read is
+       clocked, and a request whose first output is its completion took
+       10 cycles.
+     - medium
+     - The top carries the issued entry number beside the bank pipeline
+       and reads the attributes at edge 7.
+     - ``test=latency``
+     - open
+   * - DR-06
+     - A read shared accepted after the banks-off command is recorded in a
+       bank that is then powered off and cleared. A request accepted after
+       issues stop never starts wake. An I/O read queued for a bank when
+       issues stop never completes.
+     - high
+     - A caching request accepted between the command and isolation aborts
+       the sequence, wake starts on the level of a waiting caching entry,
+       and waiting I/O entries take the no-snoop path with the banks off.
+     - ``test=banks_off_windows``
+     - open
+   * - DR-07
+     - Shifting the top chain toggles the power sequencer's ``pwr_sf_en``
+       and isolation registers, which can drop ``VDD_SF`` and gate the
+       partition scan outputs with top chain data.
+     - high
+     - ``test_mode`` holds ``pwr_sf_en`` high and the clamps open, stated
+       as case values in shift.
+     - scan shift script with alternating patterns
+     - open
+   * - DR-08
+     - A wake two cycles after ``pwr_sf_en`` falls sees a stale high
+       ``pwr_good`` and releases isolation. The regulator then drops the
+       rail under live banks, and unknowns reach the top.
+     - high
+     - Banks off is entered only after ``pwr_good`` is seen low and a
+       minimum off time has passed, wake waits for a rising ``pwr_good``,
+       and a fall while the banks are on asserts isolation at once.
+     - ``test=pwr_good_cases``, in the netlist simulation with ``VDD_SF``
+       off
+     - open
+   * - DR-09
+     - BIST of the attribute macros with 20 live entries zeroes their
+       attributes, and the requesters never get completions. Bank BIST
+       clears every sharer while caches hold lines.
+     - medium
+     - A BIST start is accepted only while the top is quiesced and
+       otherwise gets an AHB error. Bank BIST needs flushed caches and ends
+       by clearing all sets.
+     - ``test=bist``
+     - open
+   * - DR-10
+     - In steady overflow every merge evicts a coarse region and each agent
+       of its groups answers. With one line per region that is four
+       responses per lookup, which limits lookups to about 0.2 per cycle on
+       the one request channel.
+     - high
+     - The workload mix is derived (regions of eight lines in one group, at
+       most 20% allocating, 0.09 responses per cycle), and the run reports
+       lookup and response rates, merges and evictions.
+     - ``test=workload``
+     - open
+   * - DR-11
+     - Back-to-back pairs left two 256x128 macros with 534 pins facing the
+       partition edges and no cells in front of them, and the coarse macros
+       above them filled 126 um of a 126 um core.
+     - high
+     - Face-to-face pairs around two way-logic columns of about 34 um,
+       orientations MY, R0, MY, R0, and a core about 130 um tall.
+     - floorplan rules script (macro orientation and pin side), placed
+       layout picture
+     - open
+   * - DR-12
+     - 32 entries at 0.9 requests per cycle allow a 35.6-cycle credit loop,
+       of which at least 2 cycles are credit return and the mesh stop's
+       turn. A 34-cycle mean lifetime then gives only 0.889.
+     - medium
+     - The mean entry lifetime is budgeted at 33 cycles, and the workload
+       reports lifetime and credit return time separately.
+     - ``test=workload``
+     - open
+   * - DR-13
+     - A's result carries evicted coarse region R and is registered at
+       edge 7. The region compare against the tracker takes one more cycle,
+       while the set is already free for issue, and B to a line of R issues
+       in that cycle, misses and completes unique while an agent of R still
+       holds the line.
+     - high
+     - The evicted region is compared with every allocated entry in the
+       cycle after edge 7 and the blocking bits are registered at edge 8.
+       The set of that access stays busy for issue until edge 8 inclusive,
+       and every entry of the region, whatever its age, waits for the last
+       invalidation response of the evicting entry.
+     - ``test=evict_visible_late``
+     - open
+   * - DR-14
+     - Two banks started on the same edge return their results on the same
+       edge, but the attribute macros have one read port, and one of the
+       two completions is built without its attributes.
+     - high
+     - Steering starts at most one bank access per edge over all four
+       banks, so at most one result returns per edge. The peak becomes 1.0
+       lookups per cycle against the target of 0.9.
+     - ``test=result_rate`` assertion, ``test=workload``
+     - open
+   * - DR-15
+     - Software writes the banks-off command after the flush, and a read
+       shared is accepted in the clk domain while the command is still
+       crossing from ``hclk``. The read counts as earlier than the command,
+       is recorded in a bank, and the bank is then powered off with that
+       sharer lost.
+     - high
+     - Banks off needs an ARM write first, and ``PWR_STATUS.ARMED`` is set
+       once the clk domain has seen it. Software checks the caches only
+       after ARMED is set. A caching request accepted while armed, or after
+       OFF and before isolation, clears ARMED, aborts the sequence and sets
+       the abort bit. OFF while not armed gets an AHB error.
+     - ``test=arm_abort``
+     - open
+   * - DR-16
+     - Withholding credit returns does not stop a mesh stop that already
+       holds credits. It sends requests after a BIST start that found the
+       tracker empty, or into a clk domain held in reset by ``rst_n``
+       alone. Those requests meet macros under test or a port in reset,
+       and after the reset the mesh stop holds more credits than the filter
+       has entries.
+     - high
+     - New output ``req_link_active``, low during the clk domain's reset and
+       while ``CTRL.LINK_EN`` is 0 once the tracker has drained. While it
+       is low the mesh stop sends nothing and discards its credits, and
+       after each rise all credits are returned afresh. A BIST start needs
+       the link low for at least 2 cycles, an empty tracker and no bank
+       access in flight.
+     - ``test=link_active``, ``test=bist``
+     - open
+   * - DR-17
+     - ``pwr_good`` falls while the banks are on and isolation is asserted
+       at once. The results in flight pass the clamps as zeros, read as a
+       miss with no sharers, and their requests complete unique while
+       agents still hold the lines.
+     - high
+     - Results in flight are discarded, ``PWR_LOST`` is set and the power
+       state becomes FAILED. Every class 0 request without a lookup result
+       is held without a completion until ``rst_n``, and software resets
+       the node and invalidates the caches.
+     - ``test=pwr_lost``
+     - open
+   * - DR-18
+     - The clamps sat where the partition outputs enter the strip. The
+       outputs of a southern bank cross the channels first and get
+       repeaters on ``VDD`` ahead of their clamps, and those repeaters have
+       floating inputs while ``VDD_SF`` is off.
+     - medium
+     - Each clamp is placed directly at its partition output pin, with
+       nothing buffered between pin and clamp, and a floorplan rule checks
+       in the placed netlist that every partition output net drives
+       exactly one clamp input and nothing else.
+     - clamp check script, netlist simulation with ``VDD_SF`` off
+     - open

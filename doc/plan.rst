@@ -1,0 +1,666 @@
+.. ----------------------------------------------------------------------
+.. plan.rst  Implementation plan, floorplan and clocking of IAPETUS-SF
+.. ----------------------------------------------------------------------
+
+================================
+IAPETUS-SF Implementation Plan
+================================
+
+1 Design
+========
+
+IAPETUS-SF is the coarse-vector snoop filter of one home node in a 64-core
+server processor. The processor has 32 home nodes, and each filter tracks
+which of 32 caching agents (core pairs) may hold a line of its share of
+memory. The filter orders the requests to one line, sends the snoops that a
+request needs, collects their responses and returns one completion for each
+request.
+
+Requests arrive from the mesh stop on a 96-bit credit-based request
+channel. Snoops leave on a 64-bit channel and completions on a 48-bit
+channel, both flow-controlled by credits from the mesh stop. Configuration,
+status, memory BIST and power control sit behind a 32-bit AHB-Lite slave on
+the fabric clock.
+
+The block is implemented in ASAP7 at 850 MHz as one top level and four
+copies of one hardened bank partition. The top holds a 32-entry tracker and
+steers each request by region to one of the four banks. A bank keeps, for
+each of its 256 sets, eight precise ways (line tag, 32-bit sharer vector,
+state and age) and two coarse ways, each of which records a 1 KB region
+with one bit per group of four agents. When a set fills, the bank merges
+one region's precise entries into a coarse entry instead of evicting them.
+The four partitions sit on a separate rail (VDD_SF), which the package
+regulator drops when all cores are in package idle with their caches flushed.
+The top stays on VDD and keeps answering I/O-coherent requests.
+
+The planned size is about 98,000 cells as placed (20,000 in each partition
+and 18,000 in the top) and 27 SRAM macros. The number of precise ways per
+set moves the size most. It is planned at 8, and 6 to 10 are accepted.
+
+Ports, message formats, registers, the power sequence, memory test, resets
+and the order of requests that meet on one address or resource are
+specified in the IAPETUS-SF Interface Specification, and this plan does not
+repeat them.
+
+2 Levels and Names
+==================
+
+The names in the table below are used by the sign-off limits and the
+constraints, and they must be kept exactly.
+
+==================================== =========================================
+Item                                 Name
+==================================== =========================================
+Top level and its configuration      ``iapetus_sf``
+Bank partition and its configuration ``sf_bank``, instances ``u_bank0`` to ``u_bank3``
+Functional clock                     ``clk``, 1176 ps
+Fabric clock                         ``hclk``, 2500 ps, asynchronous to ``clk``
+Resets, active low                   ``rst_n`` (clk domain), ``hresetn`` (hclk domain)
+Top modes                            ``func`` (banks on), ``banks_off``, ``shift``
+Partition modes                      ``func``, ``shift``
+Supplies                             ``VDD`` (top), ``VDD_SF`` (partitions), ``VSS``
+Port prefixes                        ``req_``, ``snp_``, ``cmp_`` (mesh), ``ahb_`` (AHB-Lite), ``pwr_`` (regulator), ``scan_`` and ``test_mode`` (test)
+==================================== =========================================
+
+Bank ``k`` is the instance ``u_bank<k>`` and serves the addresses whose
+bits [11:10] equal ``k``.
+
+3 Units and Pipeline
+====================
+
+3.1 Units
+---------
+
+The units are listed in the table below in the order a request passes them.
+
+================= ========== ==================================================
+Unit              Level      Function
+================= ========== ==================================================
+Ingress           top        Request input register, decode, credit return, ``req_link_active``
+Tracker           top        32 entries, line and region match over all entries in one cycle, attributes in two 32x46 macros
+Steering          top        One issue queue per bank, set-busy check, one bank start per edge, bank root clock enables
+Isolation clamps  top        One AND gate on each partition output, enabled from an always-on register
+Snoop engine      top        Expands sharers, groups and region invalidations into snoops, 64x64 snoop queue, response counting
+Completion        top        Builds the 48-bit completion and arbitrates the completion channel
+AHB-Lite slave    top        Configuration, status, error log, memory test and power control registers, on ``hclk``
+Power sequencer   top        Banks-off entry and wake, isolation, bank reset and clock enables, ``pwr_sf_en`` and ``pwr_good``
+BIST              top, bank  March C- test of each macro, started and read over AHB-Lite
+Lookup pipeline   bank       Reads six macros, compares line and region tags over all ways, rewrites the set
+Merge             bank       Folds one region's precise ways into a coarse entry when the set is full
+Init              bank       Clears all 256 sets after reset and after a memory test
+================= ========== ==================================================
+
+3.2 Bank set
+------------
+
+The physical address is 44 bits, a line is 64 bytes and a region is 1 KB
+(16 lines). Address bits [11:10] select the bank and bits [19:12] the set,
+so all lines of a region fall in one set of one bank. The mesh selects the
+home node from bits above the region offset, and the filter therefore
+stores the full tag.
+
+A set is 512 bits wide across the four 256x128 macros of a bank. A precise
+way is 64 bits (28-bit line tag, 32-bit sharer vector, 2-bit state and
+2-bit age), and eight ways fill the set. A coarse way is 34 bits, one in
+each 256x34 macro (24-bit region tag, 8 group bits, valid and age).
+
+When a miss finds the set full, the bank merges a region in the same
+access. It ORs the sharer vectors of all ways of that region into group
+bits, writes a coarse entry and frees those ways. When both coarse ways
+hold other regions, the older coarse entry is evicted and its region and
+group bits return with the result. The entry of the request that caused the
+eviction then sends region invalidation snoops to those groups and
+completes only after all responses have arrived.
+
+3.3 Pipeline
+------------
+
+A request is accepted into the ingress register, matched against the
+tracker and issued to one bank. The bank never stalls after its input
+register, so its latency is fixed. The top carries the issued entry number
+beside the bank pipeline and uses it to read the request attributes when
+the result arrives. The table below counts clock edges from acceptance for
+an uncontended request.
+
+==== ====== ======== ==========================================================
+Edge Level  Stage    Action
+==== ====== ======== ==========================================================
+0    top    Ingress  Request accepted into the ingress register
+1    top    Tracker  Line and region match over 32 entries, allocation registered
+2    top    Steering Bank issue register
+3    bank   B0       Access registered at the partition input
+4    bank   B1       Six macros read
+5    bank   B2       Read data registered with the line tag compares over eight ways and the region tag compares over eight precise and two coarse ways
+6    bank   B3       Decision (hit kind, sharers or groups, victim) and new set registered, result at the partition output
+7    bank   B4       New set written to the macros
+7    top    Result   Result registered after the clamps, attribute macros read from the issued entry number
+8    top    Output   First snoop (snoop queue bypassed when empty) or completion at the output register
+==== ====== ======== ==========================================================
+
+Steering starts at most one bank access per edge over all four banks. At
+most one result therefore returns on any edge, and the attribute macros,
+which have a single read port, are read once per edge at most.
+
+A bank takes one access every two cycles, and a start is refused one or
+three edges after another start in the same bank. A start three edges later
+would read the single-port macros on the edge of the earlier access's
+write. An idle bank starts on any edge.
+
+3.4 Set busy and evicted regions
+--------------------------------
+
+Steering does not issue an access to a bank set while another access to
+that set is in flight, whatever the ages of the two entries. The bank
+therefore holds at most one access to a set and needs no forwarding. An
+access holds its set busy from its issue until its result is registered in
+the top at edge 7.
+
+When the registered result carries an evicted coarse region, the tracker
+compares that region with the region of every allocated entry in the next
+cycle and registers the blocking bits at edge 8. The set of that access
+stays busy for issue until edge 8 inclusive, so no access to the set is
+issued before the blocking is in place. All entries of the evicted region,
+whatever their age, then wait until the last region invalidation response
+of the evicting entry has arrived. The outcomes of these rules are given in
+the Order section of the IAPETUS-SF Interface Specification.
+
+4 Memories
+==========
+
+Each macro sits behind a wrapper that also holds its BIST multiplexer, and
+the RTL instantiates only the wrappers. The 27 macros are listed in the
+table below with their outlines from the kit's LEF views.
+
+================== ===================== ====================== ============ ======== ==== =====
+Use                Kit macro             Wrapper                Size (um)    Per bank Top  Total
+================== ===================== ====================== ============ ======== ==== =====
+Precise ways       ``fakeram_256x128``   ``sf_sram_sp_256x128`` 16.72 x 84.0 4        0    16
+Coarse ways        ``fakeram7_256x34``   ``sf_sram_sp_256x34``  8.93 x 42.0  2        0    8
+Request attributes ``fakeregfile_32x46`` ``sf_sram_tp_32x46``   6.08 x 16.8  0        2    2
+Snoop queue        ``fakeregfile_64x64`` ``sf_sram_tp_64x64``   8.36 x 28.0  0        1    1
+================== ===================== ====================== ============ ======== ==== =====
+
+The bank macros are single-port, and the top macros have one read and one
+write port. The two attribute macros are read together as one 92-bit word.
+All macros have their signal pins on M4 along the west edge when placed R0
+(267 of them on the 84 um edge of a 256x128). A macro therefore faces its
+logic by mirroring alone and is never rotated, because a quarter turn would
+take its M4 pins off the horizontal M4 tracks.
+
+The kit provides only a typical timing model for these macros (0.7 V and
+25 C). The slow and fast corners use the same model with a 10% derate,
+and all timing figures on paths into or out of a macro are estimates. This covers
+the slack of bank stages B1 and B2 and of the attribute read at edge 7. The
+model gives a read clock-to-output of about 218 ps (estimate). The register
+files' simulation models have ports that differ from their LEF views, and
+the project writes a replacement model for each.
+
+Because a precise way must stay 64 bits to hold the full tag, four macros
+hold eight ways at most. If the first cell count is high, the number of
+ways moves down. If it is low, the planned size is corrected and nothing is
+added.
+
+5 Clocks, Resets and Modes
+==========================
+
+5.1 Clocks
+----------
+
+The clocks are listed in the table below with the modes in which they are
+timed. The ``clk`` period is set by 850 MHz at the slow corner (SS, 0.63 V,
+100 C).
+
+=============== =================== ======= ================= ================
+Clock           Modes               Period  Setup uncertainty Hold uncertainty
+=============== =================== ======= ================= ================
+``clk``         func, banks_off     1176 ps 35 ps             8 ps
+``hclk``        func, banks_off     2500 ps 75 ps             8 ps
+``clk, hclk``   shift               10 ns   35 ps             8 ps
+=============== =================== ======= ================= ================
+
+``clk`` enters on the north edge at the middle of the strip. A root clock
+gate for each bank sits next to the root, and the partition's clock pin
+receives ``clk`` after that gate. Top registers sit behind unit-level
+gates. Clock gates, synchronizers and SRAMs are instantiated only through
+wrappers. ``hclk`` clocks only the AHB-Lite slave at the west end of the
+strip. In shift the tester drives ``clk`` and ``hclk`` at 100 MHz, and the
+constraints keep the names ``clk`` and ``hclk`` with a 10 ns period.
+
+The mesh ports have 470 ps of input delay and 530 ps of output delay on
+``clk``. After the setup uncertainty this leaves 671 ps and 611 ps for the
+paths to the ingress register and from the output registers, which sit
+directly below the mesh pins. The AHB-Lite ports have 1,375 ps each way on
+``hclk``, and the scan ports have 4.0 ns each way in shift.
+
+5.2 Crossings and resets
+------------------------
+
+Register writes cross from ``hclk`` to ``clk`` by a request and acknowledge
+handshake, and status crosses back the same way. ``pwr_good`` enters
+through a two-flop synchronizer. The crossings and the asynchronous inputs
+are bounded by ``set_max_delay -ignore_clock_latency`` of one ``clk``
+period (1.176 ns) with the hold check removed. The handshake holds its data
+for at least two cycles of the receiving clock, and only the settling time
+of the data needs a bound.
+
+``rst_n`` resets the clk domain and ``hresetn`` the hclk domain, and each
+is synchronized to its clock inside the block. All functional flops use a
+synchronous reset, because no scan flop in the kit (``SDFH``, ``SDFL``) has
+an asynchronous one. The bank partitions have a separate reset, driven
+synchronously by the power sequencer. A reset of one domain leaves the
+other running, with the effects given in the Resets section of the
+IAPETUS-SF Interface Specification.
+
+5.3 Modes
+---------
+
+The constraints state each mode by case values, as listed in the table
+below.
+
+=========== =================================== ============================================
+Mode        Case values                         Timed
+=========== =================================== ============================================
+func        ``scan_en`` 0, ``test_mode`` 0      Top and partitions on ``clk`` and ``hclk``
+banks_off   as func, clamp enable 0 (clamped)   Top only, partition paths are not timed
+shift       ``scan_en`` 1, ``test_mode`` 1      All chains at 10 ns
+=========== =================================== ============================================
+
+In shift, ``test_mode`` opens all clock gates, forces ``pwr_sf_en`` high
+and forces the clamps open. The rail then stays up and the partition chains
+stay visible while the power sequencer's registers shift.
+
+6 Power
+=======
+
+6.1 Domains
+-----------
+
+``VDD`` feeds the top and ``VDD_SF`` the four partitions, at the same
+voltage and with a common ``VSS``. Inside a partition its rail is called
+``VDD``. The UPF describes both domains. No level shifters are needed,
+because the voltages are equal. Each partition output is clamped to 0 by a
+plain AND gate in the top, whose enable comes from an always-on register of
+the power sequencer. The partition inputs need no clamps, because they are
+driven from the powered top into the switched domain.
+
+6.2 Power sequence
+------------------
+
+Banks off is entered by software in two steps. A write of ``PWR_CMD.ARM``
+sets ``PWR_STATUS.ARMED`` once the clk domain has seen it. Software then
+checks that the caches are flushed and writes ``PWR_CMD.OFF``. The
+sequencer stops new bank issues, waits until no access is in a bank,
+asserts isolation, stops the bank clocks, asserts the bank reset and drops
+``pwr_sf_en``. It reaches the off state once ``pwr_good`` has been seen low
+and a minimum off time has passed.
+
+A caching request (``RD_SHARED`` or ``RD_UNIQUE``) accepted while armed, or
+after OFF and before isolation, clears ``ARMED``, aborts the sequence and
+sets ``ERR_STATUS.ABORT``. OFF written while not armed gets an AHB error
+response and does nothing. With the banks off, I/O requests complete
+without snoops, because the caches were flushed, and I/O entries that were
+waiting for a bank take the same path.
+
+Wake starts on the level of any caching entry waiting while the banks are
+off, or on a ``PWR_CMD.WAKE`` write. The sequencer raises ``pwr_sf_en``,
+waits for a rising synchronized ``pwr_good``, starts the bank clocks with
+the reset held, releases the reset and lets the banks clear their 256 sets.
+Isolation is then released and issues resume. The filter therefore starts
+empty after each wake.
+
+If the synchronized ``pwr_good`` falls while the banks are powered (any
+state with ``pwr_sf_en`` high after ``pwr_good`` was seen high), isolation
+is asserted at once, ``ERR_STATUS.PWR_LOST`` is set, bank issues stop,
+results in flight are discarded and the power state becomes FAILED. Every
+class 0 request that has not received its lookup result is held without a
+completion until ``rst_n`` is asserted, and requests whose results had
+returned complete normally. Software must then reset the node and
+invalidate the caches. The states and registers of the sequence are given
+in the Power sequence section of the IAPETUS-SF Interface Specification.
+
+6.3 Grid and bumps
+------------------
+
+Bumps lie on a 50 um pitch for each rail, with ``VSS`` bumps offset by half
+a pitch. ``VDD_SF`` bumps sit over the partitions and ``VDD`` bumps over
+the strip. ``M8`` and ``M9`` carry both rails across the die. A partition's
+grid stops at ``M6``, with its supply pins on ``M6``, and the top drops
+from ``M8`` through ``M7`` onto those pins. On the die of about
+278 x 312 um this gives five rows of five ``VDD_SF`` bumps over the partitions and
+one row of five ``VDD`` bumps along the strip (estimate until the die is
+fixed).
+
+6.4 IR-drop budget
+------------------
+
+The static IR-drop limit is 3% on each rail at 1.25 times the power of the
+sustained overflow-heavy workload. Sign-off measures at the workload's
+power, so the measured drop must stay within 3% / 1.25 = 2.4%. The drops of
+the two levels add on the path from a bump to a bank cell, and the budget
+is shared as in the table below.
+
+============== ====== ==========================================================
+Level          Limit  Path
+============== ====== ==========================================================
+``sf_bank``    0.7%   From the ``M6`` pins, which cover the 130 um core, down to the cells and the macro pins on ``M4``
+``iapetus_sf`` 1.7%   From the bumps through ``M9``, ``M8`` and ``M7`` to the partition pins and the strip's cells
+============== ====== ==========================================================
+
+The partition's share is the smaller one because it is fed from above at
+each ``M6`` strap and its current travels at most half a strap pitch
+sideways. The top carries the current of all four partitions from the
+nearest bumps.
+
+6.5 Macro power
+---------------
+
+Macro power for IR analysis is fixed per macro, as listed in the table
+below. Standard-cell power is taken from the workload's activity.
+
+===================== ========== ===== ======= ===========
+Macro                 Each       Count Total   Rail
+===================== ========== ===== ======= ===========
+``fakeram_256x128``   2.5 mW     16    40.0 mW ``VDD_SF``
+``fakeram7_256x34``   0.8 mW     8     6.4 mW  ``VDD_SF``
+``fakeregfile_32x46`` 0.6 mW     2     1.2 mW  ``VDD``
+``fakeregfile_64x64`` 0.6 mW     1     0.6 mW  ``VDD``
+===================== ========== ===== ======= ===========
+
+A partition's six macros draw 11.6 mW, and the top's three draw 1.8 mW.
+
+7 Floorplan
+===========
+
+7.1 Partition size
+------------------
+
+The partition outline is derived in the table below from the macro outlines
+and the cell estimate. Cell area is taken at 0.13 um2 per cell until the
+first synthesis gives a measured figure.
+
+===================== ============================================ ===========
+Item                  Derivation                                   Value
+===================== ============================================ ===========
+Macro area            4 x 16.72 x 84.0 + 2 x 8.93 x 42.0           6,368 um2
+Cell area             20,000 x 0.13 um2                            2,600 um2
+Core area at 53%      (6,368 + 2,600) / 0.53                       16,920 um2
+Core height           84.0 + 2.0 halo + 42.0 + 2.0 edge margin     130 um
+Core width            4 x 16.72 + 2 way-logic columns of 34 um     135 um
+Utilization           8,968 / (135 x 130)                          51%
+Aspect                135 / 130                                    1.04
+===================== ============================================ ===========
+
+The height is fixed by the stack of one 256x128 and one 256x34 macro. The
+width is the free dimension and is set from the first synthesis count, so
+that the core is at 53%. At the estimate of 20,000 cells this gives a width
+of 130 um and columns of 31.7 um, and the planned 135 um reaches 53% at
+22,500 cells. The partition's outline equals its core, because it has no
+power ring and its grid is fed from above on ``M6``.
+
+7.2 Partition layout
+--------------------
+
+The four 256x128 macros stand in a row along the south edge as two
+face-to-face pairs. Each pair stands around a column of way logic (read
+data, tag compares and write data), about 34 um wide. From west to east
+their orientations are MY, R0, MY, R0, and the middle two stand back to
+back. The two 256x34 macros stand above the outer 256x128 macros at the
+west and east edges, with their pins facing inward (MY at the west, R0 at
+the east) and a 2 um halo under them. Port registers, the access scheduler,
+the merge and the result logic fill the north band between the coarse
+macros.
+
+The 140 signal and clock pins of a partition are on ``M5`` along its north
+edge. They are clustered toward the edge that faces the central channel and
+end inward of the coarse macro on that side. Using one ``M5`` track in four
+(0.192 um), they take about 27 um of the edge. The partition routes on
+``M1`` to ``M6``.
+
+7.3 Top level
+-------------
+
+The top is a rectangle. A strip of top logic runs along the north edge, and
+the four partitions sit 2x2 below it with plain channels between them. The
+sizes are derived in the table below.
+
+===================== ================================================ ===========
+Item                  Derivation                                       Value
+===================== ================================================ ===========
+Top cell area         18,000 x 0.13 um2                                2,340 um2
+Top macro area        2 x 6.08 x 16.8 + 8.36 x 28.0                    438 um2
+Strip height          28.0 um snoop queue macro, 4 um above and below  36 um
+Channels              Clamps, repeaters and wires, at most 10 um       8 um
+Die width             135 + 8 + 135                                    278 um
+Die height            36 + 8 + 130 + 8 + 130                           312 um
+Strip utilization     2,778 / (278 x 36)                               28%
+===================== ================================================ ===========
+
+The strip height is set by the snoop queue macro rather than by area. The
+strip is therefore sparsely filled, and the top's repeaters and clamps use
+the channels as well.
+
+Bank 0 is placed north-west, bank 1 north-east, bank 2 south-west and
+bank 3 south-east. The western copies are placed R0 and the eastern copies MY,
+which brings the pins of each bank toward the central channel. The northern
+banks face the strip across the channel below it, and the southern banks
+face the crossing of the two channels. The top reaches the southern banks
+through the central channel and on ``M7`` over the northern banks, which
+route no higher than ``M6``. The 8 um central channel holds about 166
+``M5`` and 125 ``M7`` tracks for the 278 signal wires of the two southern
+banks, and ``M7`` over the northern banks takes the rest.
+
+In the strip, the ingress and the tracker sit in the middle under the mesh
+pins, with the attribute macros beside the tracker. The snoop queue and the
+completion logic sit toward their output pins, and the AHB-Lite slave and
+the power sequencer at the west end next to the AHB-Lite pins. The bank
+root clock gates sit at the clock entry in the middle of the north edge.
+
+Each clamp of a partition output is placed directly at that output pin, in
+the channel next to the pin, and nothing is buffered between the pin and
+its clamp. A buffer there would be on ``VDD`` with a floating input while
+``VDD_SF`` is off. A check script reads the placed netlist and requires
+every partition output net to drive exactly one clamp input and nothing
+else.
+
+The partitions route on ``M1`` to ``M6`` and the top on ``M1`` to ``M7``,
+and ``M8`` and ``M9`` carry both rails.
+
+8 Budgets
+=========
+
+8.1 Latency
+-----------
+
+An uncontended request produces its first snoop or completion 8 cycles
+after acceptance, against a bound of 9, as counted in the table below.
+
+============================================== ======== ======
+Segment                                        Edges    Cycles
+============================================== ======== ======
+Ingress register to tracker                    0 to 1   1
+Tracker to bank issue register                 1 to 2   1
+Issue register to result at partition output   2 to 6   4
+Result registered in the top, attributes read  6 to 7   1
+Snoop or completion at the output register     7 to 8   1
+Total                                          0 to 8   8
+============================================== ======== ======
+
+The count holds on either clock parity, because an idle bank starts on any
+edge. The uncontended latency run prints
+``FIGURE uncontended_latency_cycles N`` for each request kind and both
+parities. The
+workload does not print it, because its latency is contended.
+
+8.2 Throughput
+--------------
+
+The top accepts one message per cycle, and steering starts at most one bank
+access per edge. The peak is therefore 1.0 lookups per cycle, and the
+target is 0.9. Snoop responses share the request channel with class 0
+requests, and lookups can reach 0.9 per cycle only while responses stay at
+or below 0.1 per cycle.
+
+In steady overflow both coarse ways are full. Each merge then evicts a
+coarse entry, and all agents of its marked groups answer the region
+invalidation. A merge frees about as many ways as the merged region held
+lines (k). An allocating lookup then brings about 4g/k responses for g
+marked groups. The workload therefore uses regions of eight lines shared
+within one group, with at most 20% of lookups allocating. This gives
+0.9 x 0.2 x 4/8 = 0.09 responses per cycle.
+
+By Little's law, 32 tracker entries carry 0.9 requests per cycle only if
+the credit loop (entry lifetime plus credit return to the next arrival)
+stays within 32 / 0.9 = 35.6 cycles. Credit return and the mesh stop's turn
+take at least 2 cycles, so the mean entry lifetime is budgeted at 33
+cycles. The workload states its snoop response delay and reports the lookup
+rate, the response rate, merges, evictions, the mean entry lifetime and the
+credit return time. It prints ``FIGURE lookups_per_kcycle N``.
+
+8.3 Boundary timing
+-------------------
+
+All partition inputs and outputs are registered on both sides of the
+boundary, so a boundary path is one register, one wire and, on outputs, one
+clamp. The longest wire runs about 300 um from the strip to a southern
+bank. Budgets count from the mean clock arrival at the port registers, as
+sign-off measures them. The estimates in the table below are for RVT cells
+at the slow corner, with a 300 um wire in three segments of about 75 ps
+each (``BUFx4f`` into about 18 fF of ``M5`` or ``M7``).
+
+================================================ ============ ============
+Item                                             Issue path   Result path
+================================================ ============ ============
+Launch register clock to output                  100 ps       100 ps
+Route between pin and port register in the bank  20 ps        20 ps
+Clamp driving the first wire segment             none         90 ps
+Wire of 300 um                                   225 ps       150 ps
+Capture register setup                           40 ps        40 ps
+Derate of 5%                                     20 ps        20 ps
+Skew allowance between the levels                100 ps       100 ps
+Setup uncertainty                                35 ps        35 ps
+Total                                            540 ps       555 ps
+================================================ ============ ============
+
+The skew allowance covers what is left after the top's clock tree has
+balanced its port registers against the partition's insertion delay, which
+includes the bank's root clock gate. Both paths fit in 1176 ps with more
+than 600 ps to spare.
+
+The partition's port budgets are set from these paths, as listed in the
+table below. The top gets the larger share because its wire crosses the
+channels with repeaters, while the partition's port registers stand next to
+its pins.
+
+========================= ====== ======= ==========================================
+Budget                    Share  Value   Use (estimate)
+========================= ====== ======= ==========================================
+Input delay, maximum      60%    706 ps  Top register, wire, skew, 441 ps
+Output delay, maximum     60%    706 ps  Clamp, wire, top register setup, skew, 394 ps
+Partition's side          37%    435 ps  63 ps on inputs, 126 ps on outputs
+Setup uncertainty         3%     35 ps
+Input and output minimum  0      0 ps    Hold is checked in the flat timing run
+========================= ====== ======= ==========================================
+
+Each side keeps more than 250 ps of margin, and the top's share would hold
+a buffered wire of about 600 um. In banks_off the clamp enable is constant and the paths
+from the partitions are not timed.
+
+9 Idle Power
+============
+
+Standard-cell power with the clocks running and no requests must stay
+within 15% of the power at full load. With no requests the data is quiet,
+but ungated clock buffers and register clock pins still toggle each cycle.
+The banks hold about 80,000 of the 98,000 cells and most of the registers,
+and at full load each bank's clock runs nearly all the time (0.225 starts
+per cycle in each bank, each keeping the clock on for five edges). In a register-heavy
+design the clock network takes a third or more of the full-load power
+(estimate). Bank trees left running at idle would use up the budget by
+themselves.
+
+A root clock gate for each bank therefore sits next to the ``clk`` root and
+stops that bank's whole tree, including the top's branch to the partition.
+At idle only the root segment, the top's ungated registers (ingress,
+credits, power sequencer and the AHB-Lite slave on ``hclk``) and leakage
+remain. The units of the top sit behind unit-level gates, and the limit of
+28% SLVT cells keeps the leakage share down.
+
+A bank's gate is enabled while an access to the bank is in flight, from its
+issue register through the write at B4, and while the bank leaves reset,
+clears its sets or runs its memory test. ``test_mode`` opens it. The enable
+is a registered copy of the issue and in-flight state, placed next to the
+gates. The gate sees the clock earlier than the registers that drive its
+enable, by about the depth of the top's tree, and a long enable path would
+fail its gating check. The gate's delay adds to the bank's insertion delay,
+which the boundary skew allowance covers.
+
+10 Test
+=======
+
+10.1 Scan
+---------
+
+Full scan is inserted after the floorplan. Functional registers are
+replaced by ``SDFH`` scan flops, and the chains are stitched by location
+after the first global placement. The top has two ``clk`` chains and one
+``hclk`` chain, and each partition has two chains. No chain mixes clocks,
+and no lockup latches are needed. No chain ends on the first stage of a
+synchronizer. ``scan_en`` is distributed through a buffer tree.
+
+The top's ports ``scan_in[10:0]`` and ``scan_out[10:0]`` carry the eleven
+chains. Indices 0 and 1 are the top's ``clk`` chains, 2 is its ``hclk``
+chain, and 3 + 2k and 4 + 2k are the chains of bank k, on the partition's
+``scan_in[1:0]`` and ``scan_out[1:0]``. The chain numbering is listed in
+the Ports section of the IAPETUS-SF Interface Specification. The scan
+outputs of a partition pass through their clamps, which ``test_mode``
+opens. Chain lengths are balanced within each level, and the scan shift
+simulation shifts alternating patterns through each chain.
+
+10.2 Memory BIST
+----------------
+
+Memory BIST runs a March C- test on each macro at the functional clock,
+started and read over AHB-Lite. A start is accepted only when the top is
+quiesced (``req_link_active`` low for at least 2 cycles, the tracker empty
+and no bank access in flight), and otherwise the write gets an error
+response. A bank test destroys the filter contents, so it needs flushed
+caches as for banks off, and it ends with the clearing of all sets. The
+registers are given in the Memory test section of the IAPETUS-SF Interface
+Specification.
+
+11 Protocol Model Check
+=======================
+
+The protocol models are in ``model/`` and are run by ``make model``.
+
+12 Sign-off
+===========
+
+Each level has a sign-off configuration, ``signoff/sf_bank.toml`` and
+``signoff/iapetus_sf.toml``, and each includes the locked limits of the
+same name. The partition is signed off first, and the top reads its views.
+Timing runs in all modes at the slow corner (SS, 0.63 V, 100 C) and the
+fast corner (FF, 0.77 V, 0 C) with extracted parasitics and 5% OCV derates.
+
+The project's scripts cover the checks that the sign-off command does not
+make:
+
+* flat timing across the hierarchy, with each partition's parasitics read
+  at its instance,
+* the scan shift simulation through every chain,
+* a short four-state simulation in which no control output is unknown after
+  reset,
+* the netlist simulation with ``VDD_SF`` off, in which no unknown reaches a
+  top output or register and I/O requests complete,
+* the clamp check on the placed netlist,
+* the share of SLVT cells,
+* idle power against full-load power,
+* utilization, keep-outs, pin sides, macro orientation, chains and routing
+  layers of the placed design, also run in CI,
+* clock skew and insertion delay of the bank trees against the top's port
+  registers.
+
+The testbench figures ``lookups_per_kcycle`` and
+``uncontended_latency_cycles`` are held to the goals in the limits. A
+target that is not met yet stands in ``signoff/pending`` with its figure,
+under a key without a colon for the project's scripts.
