@@ -1,0 +1,34 @@
+# ----------------------------------------------------------------------
+# place.tcl  Scan stitching and timing-driven global placement
+# ----------------------------------------------------------------------
+
+source flow/common/setup.tcl
+source flow/common/scan.tcl
+load_stage 1_floorplan
+
+# ----------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------
+
+# A first placement by wire length alone gives the flops the places
+# that the chains are ordered by.
+global_placement -density $place_density
+scan_stitch $scan_chains
+global_connect
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+buffer_ports -buffer_cell $port_buffer
+global_connect
+
+global_placement -timing_driven -skip_initial_place -density $place_density
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_stage
+
+save_stage 2_place
+write_verilog $build_dir/2_place.v
+report_stage 2_place

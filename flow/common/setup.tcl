@@ -1,0 +1,114 @@
+# ----------------------------------------------------------------------
+# setup.tcl  Libraries, corners and design loading for every stage
+# ----------------------------------------------------------------------
+
+set design    $::env(BLOCK)
+set build_dir $::env(BUILD_DIR)
+set platform  $::env(FLOW_HOME)/platforms/asap7
+set nldm      $platform/lib/NLDM
+
+source flow/$design/setup.tcl
+
+# ----------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------
+
+# Standard cells of one corner for every threshold flavour in use. The
+# cell libraries go first, because the first one sets the units (ps, fF).
+proc cell_libraries {corner} {
+  set files {}
+  foreach flavour $::cell_flavours {
+    foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      lappend files $::nldm/asap7sc7p5t_${group}_${flavour}VT_${corner}_nldm_$release.lib.gz
+    }
+    lappend files $::nldm/asap7sc7p5t_SEQ_${flavour}VT_${corner}_nldm_220123.lib
+  }
+  return $files
+}
+
+# The kit's SRAM models are typical only, so both corners read them.
+define_corners slow fast
+foreach lib [cell_libraries SS] { read_liberty -corner slow $lib }
+foreach lib [cell_libraries FF] { read_liberty -corner fast $lib }
+foreach macro $macro_masters {
+  read_liberty -corner slow $nldm/$macro.lib
+  read_liberty -corner fast $nldm/$macro.lib
+}
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour $cell_flavours {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach macro $macro_masters {
+  read_lef $platform/lef/$macro.lef
+}
+
+# ----------------------------------------------------------------------
+# Stage databases
+# ----------------------------------------------------------------------
+
+# A constraint that names nothing stops the flow.
+proc read_constraints {} {
+  tee -variable messages [list read_sdc $::sdc_file]
+  if {[regexp {STA-0366|not found} $messages]} {
+    error "$::sdc_file names objects that the design lacks"
+  }
+}
+
+# The platform estimates clock wires at 51 ohm/um, far above the layer
+# that carries the trunks.
+proc set_estimates {} {
+  source $::platform/setRC.tcl
+  set_wire_rc -clock -layer $::clock_wire_layer
+  set_dont_use $::dont_use_cells
+}
+
+proc load_netlist {netlist} {
+  read_verilog $netlist
+  link_design $::design
+  read_constraints
+  set_estimates
+}
+
+proc load_stage {stage} {
+  read_db $::build_dir/$stage.odb
+  read_constraints
+  set_estimates
+}
+
+# The other tools can't read the router's database, so every stage is
+# also written as DEF.
+proc save_stage {stage} {
+  write_db  $::build_dir/$stage.odb
+  write_def $::build_dir/$stage.def
+}
+
+# A placed stage is refused with untimed paths, an open supply or an
+# illegal placement.
+proc check_stage {} {
+  if {![check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock -loops]} {
+    error "the constraints leave paths untimed"
+  }
+  check_power_grid -net VDD
+  check_power_grid -net VSS
+  check_placement -verbose
+}
+
+proc report_stage {stage} {
+  set report $::build_dir/reports/$stage.rpt
+  file mkdir [file dirname $report]
+  close [open $report w]
+  set commands {
+    {report_design_area}
+    {report_worst_slack -max -digits 1}
+    {report_tns -max -digits 1}
+    {report_worst_slack -min -digits 1}
+    {report_tns -min -digits 1}
+    {report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1}
+    {report_checks -path_delay min -corner fast -digits 1}
+    {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  }
+  foreach command $commands {
+    tee -file $report -append -quiet $command
+  }
+}
