@@ -54,3 +54,117 @@ layout-bank: $(BANK_LAYOUT_DIR)/5_final.odb
 check-floorplan-bank: $(BANK_LAYOUT_DIR)/floorplan.pass
 
 pictures-bank: $(BANK_LAYOUT_DIR)/2_place.png $(BANK_LAYOUT_DIR)/5_final.png
+
+# ----------------------------------------------------------------------
+# Bank hand-off views
+# ----------------------------------------------------------------------
+
+BANK_VIEWS_DIR := $(BANK_LAYOUT_DIR)/views
+BANK_CORNERS   := slow typical fast
+BANK_LEF       := $(BANK_VIEWS_DIR)/sf_bank.lef
+BANK_LIBS      := $(foreach corner,$(BANK_CORNERS),$(BANK_VIEWS_DIR)/sf_bank_$(corner).lib)
+BANK_GDS       := $(BANK_VIEWS_DIR)/sf_bank.gds
+
+# One session for each view, so that no view takes another corner's delays
+bank_view = env BLOCK=sf_bank BUILD_DIR=$(BANK_LAYOUT_DIR) VIEW=$(1) VIEWS_DIR=$(BANK_VIEWS_DIR) \
+              $(call layout,scripts/write_views.tcl,$(BANK_VIEWS_DIR)/$(1).log)
+
+$(BANK_LEF): $(BANK_LAYOUT_DIR)/5_final.odb scripts/write_views.tcl
+	mkdir -p $(@D)
+	$(call bank_view,lef)
+
+$(BANK_VIEWS_DIR)/sf_bank_%.lib: $(BANK_LAYOUT_DIR)/5_final.odb scripts/write_views.tcl $(BANK_FLOW_SDC)
+	mkdir -p $(@D)
+	$(call bank_view,$*)
+
+# ----------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------
+
+PYTHON      ?= $(or $(PYTHON_EXE),python3)
+KLAYOUT_LYT := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS    := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# The kit has no layout of the fakeram and fakeregfile macros. They stay
+# empty cells, which sign-off takes as black boxes.
+BLACK_BOXES := fake.*
+
+# $(call stream,DEF,TOP,EXTRA_LEFS,EXTRA_GDS,LOG)
+stream = $(PYTHON) scripts/stream_gds.py --def $(1) --top $(2) --tech $(KLAYOUT_LYT) \
+           $(foreach lef,$(SYNTH_LEFS) $(3),--lef $(lef)) \
+           $(foreach gds,$(CELL_GDS) $(4),--gds $(gds)) \
+           --allow-empty '$(BLACK_BOXES)' --out $@ > $(5) 2>&1 || { tail -n 5 $(5); exit 1; }
+
+$(BANK_GDS): $(BANK_LAYOUT_DIR)/5_final.odb scripts/stream_gds.py
+	mkdir -p $(@D)
+	$(call stream,$(BANK_LAYOUT_DIR)/5_final.def,sf_bank,,,$(BANK_VIEWS_DIR)/stream.log)
+
+.PHONY: views-bank gds-bank
+
+views-bank: $(BANK_LEF) $(BANK_LIBS)
+
+gds-bank: $(BANK_GDS)
+
+# ----------------------------------------------------------------------
+# Top level
+# ----------------------------------------------------------------------
+
+TOP_LAYOUT_DIR := $(BUILD_DIR)/iapetus_sf
+TOP_FLOW       := flow/common/setup.tcl flow/common/scan.tcl $(wildcard flow/iapetus_sf/*.tcl)
+TOP_FLOW_SDC   := constraints/iapetus_sf_func.sdc constraints/iapetus_sf_boundary.sdc
+TOP_GDS        := $(TOP_LAYOUT_DIR)/iapetus_sf.gds
+
+top_stage = env BLOCK=iapetus_sf BUILD_DIR=$(TOP_LAYOUT_DIR) NETLIST=$(TOP_NETLIST) BANK_VIEWS_DIR=$(BANK_VIEWS_DIR) \
+              $(call layout,flow/common/$(1).tcl,$(TOP_LAYOUT_DIR)/$(1).log)
+
+$(TOP_LAYOUT_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_FLOW) $(TOP_FLOW_SDC) $(BANK_LEF) $(BANK_LIBS) flow/common/floorplan.tcl
+	mkdir -p $(@D)
+	$(call top_stage,floorplan)
+
+$(TOP_LAYOUT_DIR)/2_place.odb: $(TOP_LAYOUT_DIR)/1_floorplan.odb flow/common/place.tcl
+	$(call top_stage,place)
+
+$(TOP_LAYOUT_DIR)/3_cts.odb: $(TOP_LAYOUT_DIR)/2_place.odb flow/common/cts.tcl flow/common/sram_clock.tcl
+	$(call top_stage,cts)
+
+$(TOP_LAYOUT_DIR)/4_route.odb: $(TOP_LAYOUT_DIR)/3_cts.odb flow/common/route.tcl
+	$(call top_stage,route)
+
+$(TOP_LAYOUT_DIR)/5_final.odb: $(TOP_LAYOUT_DIR)/4_route.odb flow/common/finish.tcl
+	$(call top_stage,finish)
+
+# The partitions go in as instances of their own GDS.
+$(TOP_GDS): $(TOP_LAYOUT_DIR)/5_final.odb $(BANK_GDS) scripts/stream_gds.py
+	$(call stream,$(TOP_LAYOUT_DIR)/5_final.def,iapetus_sf,$(BANK_LEF),$(BANK_GDS),$(TOP_LAYOUT_DIR)/stream.log)
+
+# Every partition output drives its clamp alone, next to the pin
+$(TOP_LAYOUT_DIR)/clamps.pass: $(TOP_LAYOUT_DIR)/2_place.odb scripts/check_clamps.tcl
+	env DEF=$(TOP_LAYOUT_DIR)/2_place.def BANK_LEF=$(BANK_LEF) \
+	  $(OPENROAD) -exit -no_splash scripts/check_clamps.tcl > $(TOP_LAYOUT_DIR)/check_clamps.log 2>&1 \
+	  || { grep -E '^(FAIL|read|CLAMPS)' $(TOP_LAYOUT_DIR)/check_clamps.log; exit 1; }
+	grep -E '^(read|CLAMPS)' $(TOP_LAYOUT_DIR)/check_clamps.log
+	touch $@
+
+# Supply feed points of the bumps, as lines for the sign-off configuration
+$(TOP_LAYOUT_DIR)/bumps.toml: $(TOP_LAYOUT_DIR)/1_floorplan.odb scripts/bumps.tcl
+	env DEF=$(TOP_LAYOUT_DIR)/1_floorplan.def BANK_LEF=$(BANK_LEF) OUT=$@ \
+	  $(OPENROAD) -exit -no_splash scripts/bumps.tcl > $(TOP_LAYOUT_DIR)/bumps.log 2>&1 \
+	  || { tail -n 5 $(TOP_LAYOUT_DIR)/bumps.log; exit 1; }
+
+$(TOP_LAYOUT_DIR)/%.png: $(TOP_LAYOUT_DIR)/%.odb flow/common/picture.tcl
+	env QT_QPA_PLATFORM=offscreen DEF=$(TOP_LAYOUT_DIR)/$*.def IMAGE=$@ BLOCK_LEFS=$(BANK_LEF) \
+	  $(OPENROAD) -exit -no_splash flow/common/picture.tcl > $(TOP_LAYOUT_DIR)/picture_$*.log 2>&1
+
+.PHONY: place-top layout-top gds-top check-clamps-top bumps-top pictures-top
+
+place-top: $(TOP_LAYOUT_DIR)/2_place.odb
+
+layout-top: $(TOP_LAYOUT_DIR)/5_final.odb
+
+gds-top: $(TOP_GDS)
+
+check-clamps-top: $(TOP_LAYOUT_DIR)/clamps.pass
+
+bumps-top: $(TOP_LAYOUT_DIR)/bumps.toml
+
+pictures-top: $(TOP_LAYOUT_DIR)/2_place.png $(TOP_LAYOUT_DIR)/5_final.png

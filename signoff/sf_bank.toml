@@ -8,7 +8,7 @@ design  = "designs/sf_bank.json"
 [files]
 synth = "build/synth/sf_bank/sf_bank.v"
 def   = "build/sf_bank/5_final.def"
-gds   = "build/sf_bank/5_final.gds"
+gds   = "build/sf_bank/views/sf_bank.gds"
 
 # ----------------------------------------------------------------------
 # Modes

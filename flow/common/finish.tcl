@@ -10,8 +10,7 @@ set_propagated_clock [all_clocks]
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-check_power_grid -net VDD
-check_power_grid -net VSS
+check_supplies
 
 save_stage 5_final
 write_verilog $build_dir/5_final.v

@@ -24,6 +24,12 @@ buffer_ports -buffer_cell $port_buffer
 global_connect
 
 global_placement -timing_driven -skip_initial_place -density $place_density
+
+# Cells that the design places by script
+if {[file exists flow/$design/place.tcl]} {
+  source flow/$design/place.tcl
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -67,53 +67,93 @@ proc connect_test_enable {test_port} {
 # Stitching
 # ----------------------------------------------------------------------
 
-# Flops are shared out by x into as many vertical strips as there are
-# chains, with equal counts, and each strip is walked row band by row
-# band, in alternate directions.
+# The clock port behind a flop's clock pin, through clock gates and
+# buffers; before the tree is built these are the design's own.
+proc clock_port_of {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+    }
+    if {$driver eq ""} break
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} { set input [$driver findITerm A] }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  error "scan: no clock port behind [$flop getName]"
+}
+
+# A chain is {scan_in scan_out} or {scan_in scan_out clock}. The flops of
+# a clock (all flops where no chain names one) are shared out by x into
+# as many vertical strips as there are chains on it, with equal counts,
+# and each strip is walked row band by row band, in alternate directions.
 proc scan_stitch {chains {band_rows 8}} {
   set block [ord::get_db_block]
   set row_h [[[lindex [$block getRows] 0] getSite] getHeight]
   set band  [expr {$band_rows * $row_h}]
 
+  set by_clock {}
+  foreach chain $chains {
+    dict lappend by_clock [lindex $chain 2] $chain
+  }
   set flops {}
   foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set clock [expr {[dict exists $by_clock ""] ? "" : [clock_port_of $inst]}]
+    if {![dict exists $by_clock $clock]} { error "scan: no chain for the flops of $clock ([$inst getName])" }
     lassign [$inst getLocation] x y
-    lappend flops [list $x $y $inst]
+    dict lappend flops $clock [list $x $y $inst]
   }
-  set flops [lsort -integer -index 0 $flops]
-  set count [llength $flops]
-  set chain_count [llength $chains]
 
-  for {set chain 0} {$chain < $chain_count} {incr chain} {
-    lassign [lindex $chains $chain] in_port out_port
-    set first [expr {$chain * $count / $chain_count}]
-    set last  [expr {($chain + 1) * $count / $chain_count - 1}]
+  dict for {clock clock_chains} $by_clock {
+    set clock_flops [lsort -integer -index 0 [dict get $flops $clock]]
+    set count [llength $clock_flops]
+    set chain_count [llength $clock_chains]
 
-    set keyed {}
-    foreach flop [lrange $flops $first $last] {
-      lassign $flop x y inst
-      set level [expr {$y / $band}]
-      set along [expr {$level % 2 ? -$x : $x}]
-      lappend keyed [list $level $along $inst]
-    }
-    set ordered [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+      lassign [lindex $clock_chains $chain] in_port out_port
+      set first [expr {$chain * $count / $chain_count}]
+      set last  [expr {($chain + 1) * $count / $chain_count - 1}]
 
-    set previous [port_net $in_port]
-    foreach entry $ordered {
-      set inst [lindex $entry 2]
-      set pin [$inst findITerm SI]
-      if {[$pin getNet] ne "NULL"} { $pin disconnect }
-      $pin connect $previous
-      set previous [[$inst findITerm QN] getNet]
-      if {$previous eq "NULL"} {
-        set previous [odb::dbNet_create $block [$inst getName]_scan]
-        [$inst findITerm QN] connect $previous
+      set keyed {}
+      foreach flop [lrange $clock_flops $first $last] {
+        lassign $flop x y inst
+        set level [expr {$y / $band}]
+        set along [expr {$level % 2 ? -$x : $x}]
+        lappend keyed [list $level $along $inst]
       }
+      set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
+      set ordered [keep_synchronizer_off_end $ordered]
+
+      set previous [port_net $in_port]
+      foreach inst $ordered {
+        set pin [$inst findITerm SI]
+        if {[$pin getNet] ne "NULL"} { $pin disconnect }
+        $pin connect $previous
+        set previous [[$inst findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+          set previous [odb::dbNet_create $block [$inst getName]_scan]
+          [$inst findITerm QN] connect $previous
+        }
+      }
+      connect_scan_out $out_port $previous
+      puts "scan: chain from $in_port to $out_port holds [llength $ordered] flops[expr {$clock ne "" ? " of $clock" : ""}]"
     }
-    connect_scan_out $out_port $previous
-    puts "scan: chain $chain from $in_port to $out_port holds [llength $ordered] flops"
   }
+}
+
+# A chain that ended on the first stage of a synchronizer would make a
+# second path into it, so the last flop that is not one goes to the end.
+proc keep_synchronizer_off_end {ordered} {
+  for {set index [expr {[llength $ordered] - 1}]} {$index >= 0} {incr index -1} {
+    if {![string match *sync_stage1_q* [[lindex $ordered $index] getName]]} {
+      return [concat [lreplace $ordered $index $index] [list [lindex $ordered $index]]]
+    }
+  }
+  return $ordered
 }
 
 # The RTL ties each scan output low, through a buffer or straight from a

@@ -26,13 +26,22 @@ proc cell_libraries {corner} {
   return $files
 }
 
-# The kit's SRAM models are typical only, so both corners read them.
-define_corners slow fast
-foreach lib [cell_libraries SS] { read_liberty -corner slow $lib }
-foreach lib [cell_libraries FF] { read_liberty -corner fast $lib }
-foreach macro $macro_masters {
-  read_liberty -corner slow $nldm/$macro.lib
-  read_liberty -corner fast $nldm/$macro.lib
+# The flow times both corners in one session. A timing view is written
+# in a session of its own, which sets its one corner before this file.
+if {![info exists corners]} {
+  set corners {slow SS fast FF}
+}
+if {![info exists hard_blocks]} {
+  set hard_blocks {}
+}
+
+# The kit's SRAM models are typical only, so every corner reads them. A
+# hardened block brings a view for each corner, named after the corner.
+define_corners {*}[dict keys $corners]
+dict for {corner process} $corners {
+  foreach lib [cell_libraries $process] { read_liberty -corner $corner $lib }
+  foreach macro $macro_masters { read_liberty -corner $corner $nldm/$macro.lib }
+  dict for {name views} $hard_blocks { read_liberty -corner $corner $views/${name}_$corner.lib }
 }
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -41,6 +50,9 @@ foreach flavour $cell_flavours {
 }
 foreach macro $macro_masters {
   read_lef $platform/lef/$macro.lef
+}
+dict for {name views} $hard_blocks {
+  read_lef $views/$name.lef
 }
 
 # ----------------------------------------------------------------------
@@ -89,9 +101,14 @@ proc check_stage {} {
   if {![check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock -loops]} {
     error "the constraints leave paths untimed"
   }
-  check_power_grid -net VDD
-  check_power_grid -net VSS
+  check_supplies
   check_placement -verbose
+}
+
+proc check_supplies {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} { check_power_grid -net [$net getName] }
+  }
 }
 
 proc report_stage {stage} {

@@ -72,6 +72,7 @@ proc attach_sram_clocks {detached pin_name buffer_master} {
     }
     if {$nearest eq ""} { error "sram clock: no register tree below [$root getName]" }
 
+    while {[$block findInst sram_clock_buffer_$index] ne "NULL"} { incr index }
     set buffer [odb::dbInst_create $block $master sram_clock_buffer_$index]
     set net [odb::dbNet_create $block sram_clock_$index]
     $net setSigType CLOCK

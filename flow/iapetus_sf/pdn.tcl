@@ -1,0 +1,74 @@
+# ----------------------------------------------------------------------
+# pdn.tcl  Top power grid, VDD over the strip, VDD_SF over the banks
+# ----------------------------------------------------------------------
+
+# The partitions' own rail is VDD inside them and VDD_SF here.
+add_global_connection -net VDD -inst_pattern {^(?!u_bank[0-3]$).*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+add_global_connection -net $partition_supply -inst_pattern {^u_bank[0-3]$} -pin_pattern {^VDD$} -power
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power $partition_supply
+
+# ----------------------------------------------------------------------
+# Rails and lower straps
+# ----------------------------------------------------------------------
+
+# Rails, M5 and M6 follow the partition's grid, and M7 joins them to M8.
+# All four stop at the partitions' edges, so in the channels they are on
+# VDD, like the clamps and repeaters there.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3   -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5   -pitch 10.8 -offset 2.0   -nets {VDD VSS}
+
+# ----------------------------------------------------------------------
+# Upper straps
+# ----------------------------------------------------------------------
+
+# M9 carries all three nets over the whole die. M8 carries VDD over the
+# strip and the channel below it, and VDD_SF over the partitions, with
+# VSS between them throughout. Each M9 strap joins only the M8 straps of
+# its own net, so the rails meet nowhere and VSS is one net.
+set m8_pitch     10.0
+set strip_bottom [expr {$strip_y0 - $channel_h - $core_y0}]
+set strip_straps [expr {int(($core_y1 - $core_y0 - $strip_bottom) / $m8_pitch)}]
+set bank_straps  [expr {int($strip_bottom / $m8_pitch)}]
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch $m8_pitch -offset 2.0 \
+  -number_of_straps $bank_straps -nets [list $partition_supply VSS]
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch $m8_pitch -offset [expr {$strip_bottom + 2.0}] \
+  -number_of_straps $strip_straps -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 12.0 -offset 2.0 \
+  -nets [list VSS VDD $partition_supply]
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# pdngen packs the cuts of wide straps closer than the DRC deck allows
+# for stacked power vias from V5 up, so the pitch is set by hand.
+add_pdn_connect -grid core -layers {M5 M6} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------
+
+# M7 drops from the M8 straps onto the partition's M6 supply pins.
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells [list $bank_master] -grid_over_boundary
+add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 0.5 -pitch 10.8 -offset 2.0 -nets [list $partition_supply VSS]
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partition -layers {M7 M8}
+
+# ----------------------------------------------------------------------
+# Register files
+# ----------------------------------------------------------------------
+
+# The macros bring their supply on M4 stripes, which the M5 straps cross.
+define_pdn_grid -name register_files -voltage_domains CORE -macro -cells {fakeregfile_.*} \
+  -halo [list $macro_halo $bank_halo $macro_halo $bank_halo]
+add_pdn_connect -grid register_files -layers {M4 M5}
+
+pdngen
