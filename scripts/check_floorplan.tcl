@@ -24,7 +24,7 @@ set spec_supply_layer  M6
 set spec_chains        2
 set spec_precise       {MY R0 MY R0}
 set spec_coarse        {MY R0}
-set spec_column        34.0
+set spec_column        22.0
 set spec_column_slack  4.0
 
 # ----------------------------------------------------------------------

@@ -19,7 +19,7 @@ set site_name          asap7sc7p5t
 set core_margin        1.08
 
 # Way-logic columns between the faces of each precise pair
-set column_width_min   30.0
+set column_width_min   20.0
 set column_width_max   38.0
 
 # Keep-outs: rows stop short of every macro, and the coarse macros stand
