@@ -181,3 +181,20 @@ $(UNITS_DIR)/simulator.log: $(UNITS_FILES)
 	  || { tail -n 20 $@.run; exit 1; }
 	grep -qx 'UNITS PASS' $@.run
 	mv $@.run $@
+
+# ----------------------------------------------------------------------
+# Project scripts (scripts/own)
+# ----------------------------------------------------------------------
+
+# Four-state run of a netlist with the kit's cell models, their timing
+# left out. Flops start unknown, or at random values drawn from SEED.
+# $(call simulate_gates,FILES,TOP,DEFINES,INCLUDES,SEED,LOG)
+simulate_gates = $(POPPY) sim --threads $(TOOL_THREADS) --timescale 1ns/1ps --seed 1 -nospecify \
+                   $(addprefix -D,$(3)) $(addprefix -I,$(4)) $(if $(5),-initreg random:$(5)) --top $(2) $(1) > $(6) 2>&1
+
+# The same from random flop values, writing the activity (SAIF) of one
+# instance from a time in ps to the end of the run.
+# $(call simulate_activity,FILES,TOP,INCLUDES,SCOPE,FROM_PS,SAIF,LOG)
+simulate_activity = $(POPPY) sim --threads $(TOOL_THREADS) --timescale 1ns/1ps --seed 1 -nospecify \
+                      $(addprefix -I,$(3)) -initreg random:1 --activity $(6) --activity-scope $(4) \
+                      --activity-from $(5) --top $(2) $(1) > $(7) 2>&1
