@@ -93,7 +93,6 @@ acc_tag            in    24     Region tag, address bits [43:20]
 acc_set            in    8      Set, address bits [19:12]
 acc_line           in    4      Line in the region, address bits [9:6]
 res_valid          out   1      Result valid
-res_hit            out   2      0 miss, 1 precise hit, 2 coarse hit
 res_snoop_kind     out   1      0 shared snoop, 1 invalidating snoop
 res_snoop_agents   out   32     Agents to snoop one by one for the line
 res_snoop_groups   out   8      Groups to snoop for the line

@@ -16,7 +16,6 @@ module sf_bank #(
   input  [3:0]  acc_line,
 
   output        res_valid,
-  output [1:0]  res_hit,
   output        res_snoop_kind,
   output [31:0] res_snoop_agents,
   output [7:0]  res_snoop_groups,
@@ -74,7 +73,6 @@ module sf_bank #(
     .mem_read_precise   (precise_read[WAY_BITS-1:0]),
     .mem_read_coarse    (coarse_read),
     .res_valid          (res_valid),
-    .res_hit            (res_hit),
     .res_snoop_kind     (res_snoop_kind),
     .res_snoop_agents   (res_snoop_agents),
     .res_snoop_groups   (res_snoop_groups),

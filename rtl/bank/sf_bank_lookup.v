@@ -24,7 +24,6 @@ module sf_bank_lookup #(
   input      [67:0]          mem_read_coarse,
 
   output reg                 res_valid,
-  output reg [1:0]           res_hit,
   output reg                 res_snoop_kind,
   output reg [31:0]          res_snoop_agents,
   output reg [7:0]           res_snoop_groups,
@@ -204,7 +203,6 @@ module sf_bank_lookup #(
   always @(posedge clk) begin
     if (!rst_n) begin
       res_valid        <= 1'b0;
-      res_hit          <= 2'd0;
       res_snoop_kind   <= 1'b0;
       res_snoop_agents <= 32'd0;
       res_snoop_groups <= 8'd0;
@@ -215,7 +213,6 @@ module sf_bank_lookup #(
     end
     else begin
       res_valid        <= b2_valid;
-      res_hit          <= {2{b2_valid}} & hit;
       res_snoop_kind   <= b2_valid & snoop_kind;
       res_snoop_agents <= {32{b2_valid}} & snoop_agents;
       res_snoop_groups <= {8{b2_valid}} & snoop_groups;
