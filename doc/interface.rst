@@ -118,7 +118,8 @@ same bank, must not start one while ``init_busy`` or ``bist_busy`` is high,
 and must not have two accesses to one set in flight. The bank checks the
 spacing rule with an assertion.
 
-After ``rst_n`` is released the bank clears all 256 sets, which takes 256
+Every ``res_*`` output is zero while ``res_valid`` is low. After ``rst_n``
+is released the bank clears all 256 sets, which takes 256
 cycles with ``init_busy`` high, and it does the same at the end of every
 memory test.
 
@@ -543,9 +544,12 @@ hresetn      The AHB slave returns to idle with ``ahb_hreadyout`` high. An
              configuration and its traffic runs on.
 ============ ===============================================================
 
-Both resets are synchronized inside the block, so a reset lasts two cycles
-of its clock beyond its release. An access in the first cycle after either
-domain leaves reset is handled normally.
+Both resets are synchronized inside the block. The hclk domain leaves
+reset two hclk cycles after ``hresetn`` is released. The clk domain leaves
+reset for the mesh channels two clk cycles after ``rst_n`` is released, and
+for AHB accesses 16 clk cycles after it, because a request that was caught
+in the crossing by the reset must first drain. An access in the first cycle
+after its domain leaves reset is handled normally.
 
 8 Test mode
 ===========
