@@ -105,7 +105,6 @@ bist_start         in    1      Start the memory test, one-cycle pulse
 bist_busy          out   1      Memory test running
 bist_fail          out   6      Failing macro, 0 to 3 precise, 4 and 5 coarse
 scan_en            in    1      Scan shift enable
-test_mode          in    1      Test mode
 scan_in            in    2      Scan chain inputs
 scan_out           out   2      Scan chain outputs
 ================== ===== ====== ==========================================
@@ -177,6 +176,9 @@ Class      Credits Returned
 0          32      When the tracker entry that held the request is freed
 1          4       In the cycle after the response is consumed
 ========== ======= ==================================================
+
+A response is consumed in the cycle after the edge that samples it, so its
+class 1 credit pulse is high in the second cycle after that edge.
 
 ``req_link_active`` tells the mesh stop whether the link is up. It is low
 while the clk domain is in reset and rises within 8 cycles after
@@ -545,11 +547,13 @@ hresetn      The AHB slave returns to idle with ``ahb_hreadyout`` high. An
 ============ ===============================================================
 
 Both resets are synchronized inside the block. The hclk domain leaves
-reset two hclk cycles after ``hresetn`` is released. The clk domain leaves
-reset for the mesh channels two clk cycles after ``rst_n`` is released, and
-for AHB accesses 16 clk cycles after it, because a request that was caught
-in the crossing by the reset must first drain. An access in the first cycle
-after its domain leaves reset is handled normally.
+reset two hclk cycles after ``hresetn`` is released. A transfer that starts
+before then is not performed, and it completes without wait states with an
+OKAY response and zero read data. The clk domain leaves reset for the mesh
+channels two clk cycles after ``rst_n`` is released, and for AHB accesses
+within 16 clk cycles after it, because a request that was caught in the
+crossing by the reset must first drain. An access in the first cycle after
+its domain leaves reset is handled normally.
 
 8 Test mode
 ===========

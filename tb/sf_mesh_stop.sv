@@ -76,6 +76,7 @@ module sf_mesh_stop
   longint    last_credit1_delay = 0;
   longint    answer_sent_cycles [$];
   int        worst_credit1_delay = 0;
+  int        best_credit1_delay = 1000;
 
   initial begin
     req_valid = 0;
@@ -216,6 +217,8 @@ module sf_mesh_stop
           last_credit1_delay = cycle - sent;
           if (sent > link_rise_cycle + 8 && last_credit1_delay > worst_credit1_delay)
             worst_credit1_delay = int'(last_credit1_delay);
+          if (sent > link_rise_cycle + 8 && last_credit1_delay < best_credit1_delay)
+            best_credit1_delay = int'(last_credit1_delay);
         end
       end
 

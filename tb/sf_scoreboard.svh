@@ -7,6 +7,7 @@ typedef enum bit [1:0] {REGION_PRECISE, REGION_MAYBE, REGION_COARSE} sf_region_m
 typedef struct {
   sf_region_mode_t mode;
   bit [7:0]        possible;
+  longint          coarse_since;
 } sf_region_view_t;
 
 typedef struct {
@@ -171,6 +172,7 @@ class sf_scoreboard;
       return regions[region];
     view.mode = risky[set_index] ? REGION_MAYBE : REGION_PRECISE;
     view.possible = 0;
+    view.coarse_since = -1;
     regions[region] = view;
     set_regions[set_index].push_back(region);
     return view;
@@ -324,9 +326,19 @@ class sf_scoreboard;
       bit [31:0]       self = 32'd1 << r.agent;
       if (r.caching)
         rview.possible[r.agent / 4] = 1;
+      // A request without snoops completes when a completion credit allows,
+      // so its lookup may precede the merge that a later group snoop showed.
+      // Its outcome is then left open.
+      if (rview.mode == REGION_COARSE && trigger == 0 && r.accept_cycle < rview.coarse_since) begin
+        r.loose = 1;
+        regions[r.region] = rview;
+        return;
+      end
       if (rview.mode == REGION_COARSE || (rview.mode == REGION_MAYBE && trigger == 2)) begin
         r.coarse = 1;
         r.loose = 1;
+        if (rview.mode != REGION_COARSE)
+          rview.coarse_since = cycle;
         rview.mode = REGION_COARSE;
         regions[r.region] = rview;
         return;
@@ -481,6 +493,7 @@ class sf_scoreboard;
     sf_region_view_t view = region_view(region, s);
     view.mode = risky[s] ? REGION_MAYBE : REGION_PRECISE;
     view.possible = 0;
+    view.coarse_since = -1;
     regions[region] = view;
     for (int l = 0; l < 16; l++) begin
       sf_line_view_t line = line_view(region * 16 + l);

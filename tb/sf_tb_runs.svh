@@ -278,8 +278,6 @@ endtask
 task automatic run_reset_clk();
   bit [31:0] data;
   bit        fault;
-  longint    release_cycle;
-  int        refused = 0;
   sf_request first;
   watchdog_cycles = 30000;
   agents.delay_low = 1;
@@ -308,13 +306,15 @@ task automatic run_reset_clk();
   rst_n = 1;
   release_cycle = mesh.cycle;
 
-  // Registers behind the clk domain answer as soon as it leaves reset
-  do begin
-    ahb.read(REG_PWR_OFF_TIME, data, fault);
-    refused += fault;
-  end while (fault && mesh.cycle < release_cycle + 200);
-  check(!fault && data[15:0] == 16'd256, $sformatf("first PWR_OFF_TIME read after the clk reset gives %h", data));
-  $display("reset_clk: %0d register reads refused after the release", refused);
+  // Registers behind the clk domain refuse until the hold-off ends, and
+  // answer in its first cycle after
+  ahb.read(REG_PWR_OFF_TIME, data, fault);
+  check(fault, "PWR_OFF_TIME read just after the clk reset release got no error response");
+  wait_ahb_ready();
+  ahb.read(REG_PWR_OFF_TIME, data, fault);
+  check(!fault && data[15:0] == 16'd256,
+        $sformatf("PWR_OFF_TIME read %0d cycles after the clk reset release gives %h%s",
+                  AHB_HOLD_OFF, data, fault ? " with an error" : ""));
 
   wait_link(20);
   check(mesh.link_rise_cycle - release_cycle <= 9,
@@ -376,10 +376,12 @@ task automatic run_reset_hclk();
   while (ahb.busy)
     @(posedge hclk);
 
-  // An access in the first hclk cycle after the release
+  // A transfer before the domain leaves reset is not performed, and one in
+  // its first cycle out of reset is
   @(negedge hclk);
   hresetn = 1;
-  @(negedge hclk);
+  ahb.transfer_now(1, REG_PWR_OFF_TIME, 32'h0999, 3'b010, data, fault);
+  check(!fault && data == 32'd0, "transfer before the hclk domain left reset got an error or read data");
   ahb.transfer_now(0, REG_PWR_OFF_TIME, 32'd0, 3'b010, data, fault);
   check(!fault && (data == 32'h0777 || data == 32'h0555),
         $sformatf("first read after the hclk reset gives %h%s", data, fault ? " with an error" : ""));
@@ -635,7 +637,9 @@ task automatic run_pwr_lost();
   cycles(10);
   @(negedge clk);
   rst_n = 1;
+  release_cycle = mesh.cycle;
   wait_link(20);
+  wait_ahb_ready();
   wait_power(PWR_ON, 3000);
   reg_expect(REG_ERR_STATUS, 32'd0, 32'h7, "ERR_STATUS after the reset");
   make_pool(4, 3, 4, 500);
@@ -665,8 +669,7 @@ task automatic run_ahb();
   hresetn = 0;
   reset_hold();
   mesh.checking = 1;
-  @(negedge hclk);
-  hresetn = 1;
+  hclk_release();
 
   // Clk domain still in reset
   reg_expect(REG_ID, 32'h5346_0100, '1, "ID with the clk domain in reset");
@@ -1042,8 +1045,11 @@ task automatic run_credits();
   for (int l = 0; l < 3; l++)
     wait_done(upgrade[l], 5000);
   drain(5000);
-  $display("credits: class 1 credits returned %0d cycles after their response was sent", mesh.worst_credit1_delay);
-  check(mesh.worst_credit1_delay == 2, $sformatf("class 1 credit returned %0d cycles after its response was sent", mesh.worst_credit1_delay));
+  $display("credits: class 1 credits returned %0d to %0d cycles after their response was sent",
+           mesh.best_credit1_delay, mesh.worst_credit1_delay);
+  check(mesh.best_credit1_delay == 3 && mesh.worst_credit1_delay == 3,
+        $sformatf("class 1 credits returned %0d to %0d cycles after their response was sent, not 3",
+                  mesh.best_credit1_delay, mesh.worst_credit1_delay));
 
   // Messages while the link is down are dropped
   reg_write(REG_CTRL, 32'd0);

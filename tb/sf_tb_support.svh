@@ -135,6 +135,9 @@ end
 // Start and reset
 // ----------------------------------------------------------------------
 
+localparam int AHB_HOLD_OFF = 16;
+longint release_cycle = 0;
+
 // The rail comes up while the clk domain is still in reset
 task automatic reset_hold();
   cycles(40);
@@ -144,19 +147,34 @@ task automatic reset_hold();
   cycles(4);
 endtask
 
+// The hclk domain takes two cycles to leave reset, so the first transfer
+// starts on the edge after them
+task automatic hclk_release();
+  @(negedge hclk);
+  hresetn = 1;
+  repeat (2) @(negedge hclk);
+endtask
+
 // Both resets together, then wait for the link and the cleared banks
 task automatic start();
   rst_n = 0;
   hresetn = 0;
   reset_hold();
   mesh.checking = 1;
-  @(negedge hclk);
-  hresetn = 1;
+  hclk_release();
   @(negedge clk);
   rst_n = 1;
+  release_cycle = mesh.cycle;
   wait_link(40);
+  wait_ahb_ready();
   wait_power(PWR_ON, 3000);
   rail_checks = 1;
+endtask
+
+// Registers behind the clk domain answer from 16 cycles after the release
+task automatic wait_ahb_ready();
+  while (mesh.cycle < release_cycle + AHB_HOLD_OFF)
+    @(posedge clk);
 endtask
 
 task automatic wait_link(input int limit);

@@ -30,7 +30,6 @@ module sf_bank #(
   output [5:0]  bist_fail,
 
   input         scan_en,
-  input         test_mode,
   input  [1:0]  scan_in,
   output [1:0]  scan_out
 );

@@ -400,7 +400,6 @@ module iapetus_sf (
     .bist_busy        (bank_out[77]),
     .bist_fail        (bank_out[83:78]),
     .scan_en          (scan_en),
-    .test_mode        (test_mode),
     .scan_in          (scan_in[4:3]),
     .scan_out         (bank_out[85:84])
   );
@@ -427,7 +426,6 @@ module iapetus_sf (
     .bist_busy        (bank_out[86 + 77]),
     .bist_fail        (bank_out[86 + 78 +: 6]),
     .scan_en          (scan_en),
-    .test_mode        (test_mode),
     .scan_in          (scan_in[6:5]),
     .scan_out         (bank_out[86 + 84 +: 2])
   );
@@ -454,7 +452,6 @@ module iapetus_sf (
     .bist_busy        (bank_out[172 + 77]),
     .bist_fail        (bank_out[172 + 78 +: 6]),
     .scan_en          (scan_en),
-    .test_mode        (test_mode),
     .scan_in          (scan_in[8:7]),
     .scan_out         (bank_out[172 + 84 +: 2])
   );
@@ -481,7 +478,6 @@ module iapetus_sf (
     .bist_busy        (bank_out[258 + 77]),
     .bist_fail        (bank_out[258 + 78 +: 6]),
     .scan_en          (scan_en),
-    .test_mode        (test_mode),
     .scan_in          (scan_in[10:9]),
     .scan_out         (bank_out[258 + 84 +: 2])
   );

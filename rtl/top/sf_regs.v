@@ -108,11 +108,15 @@ module sf_regs (
   // Handshake
   // ======================================================================
 
-  // After a reset the domain stays not ready for 16 cycles and until the
+  // After a reset the domain stays not ready for 12 cycles and until the
   // request is seen low. A request raised in hclk before it saw the reset
   // then finds the domain not ready and ends in an error there, and a
-  // request served before the reset is not served again. The 16 cycles
-  // cover the hclk side as long as its period is below 4 clk periods.
+  // request served before the reset is not served again. The 12 cycles
+  // cover the hclk side as long as its period is below 3 clk periods, and
+  // with the reset and ready synchronizers they end the hold-off at the AHB
+  // port within 16 cycles of the release.
+  localparam [3:0] SETTLE_LAST = 4'd11;
+
   assign capture = ready_q & req_sync & ~ack_q & ~pending_q;
 
   always @(posedge clk) begin
@@ -122,10 +126,10 @@ module sf_regs (
       pending_q <= 1'b0;
       ack_q     <= 1'b0;
     end else begin
-      if (settle_q != 4'd15) begin
+      if (settle_q != SETTLE_LAST) begin
         settle_q <= settle_q + 4'd1;
       end
-      ready_q   <= ready_q | (~req_sync & (settle_q == 4'd15));
+      ready_q   <= ready_q | (~req_sync & (settle_q == SETTLE_LAST));
       pending_q <= capture;
       ack_q     <= pending_q | (ack_q & req_sync);
     end
