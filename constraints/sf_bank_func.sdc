@@ -20,9 +20,9 @@ source constraints/sf_bank_boundary.sdc
 # Test ports
 # ----------------------------------------------------------------------
 
-# scan_en and test_mode are left free here, so that the shift paths and
-# the scan enable tree are timed and repaired at the functional clock.
-set test_inputs [get_ports {scan_en test_mode scan_in*}]
+# scan_en is left free here, so that the shift paths and the scan enable
+# tree are timed and repaired at the functional clock.
+set test_inputs [get_ports {scan_en scan_in*}]
 set_input_delay  {*}$top_flop -max 320 $test_inputs
 set_input_delay  {*}$top_flop -min  20 $test_inputs
 set_output_delay {*}$top_flop -max 240 [get_ports scan_out*]

@@ -22,9 +22,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Shifting: every scan flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]
 
-# Test mode opens the bank's clock gate, so every chain shifts.
-set_case_analysis 1 [get_ports test_mode]
-
 source constraints/sf_bank_boundary.sdc
 
 # ----------------------------------------------------------------------

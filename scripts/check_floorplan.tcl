@@ -293,7 +293,7 @@ proc port_reached {net port} {
 set plain_flops [lmap inst [$block getInsts] { expr {[string match DFF* [[$inst getMaster] getName]] ? [$inst getName] : [continue]} }]
 set scan_flops  [lmap inst [$block getInsts] { expr {[string match SDF* [[$inst getMaster] getName]] ? $inst : [continue]} }]
 set enable_net  [port_net $scan_enable]
-set test_net    [port_net $test_enable]
+set test_net    [expr {$test_enable eq "" ? "NULL" : [port_net $test_enable]}]
 set enabled [llength [lsort -unique [loads_on $enable_net SE 0]]]
 set loose_enables [expr {[llength $scan_flops] - $enabled}]
 set gated [lsort -unique [lmap inst [loads_on $test_net SE 0] { $inst getName }]]

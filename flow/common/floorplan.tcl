@@ -14,7 +14,9 @@ source flow/$design/pdn.tcl
 # ----------------------------------------------------------------------
 
 scan_swap $scan_enable
-connect_test_enable $test_enable
+if {$test_enable ne ""} {
+  connect_test_enable $test_enable
+}
 global_connect
 
 save_stage 1_floorplan

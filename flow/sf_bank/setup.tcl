@@ -44,7 +44,9 @@ set tap_distance       25
 # ----------------------------------------------------------------------
 
 set scan_enable        scan_en
-set test_enable        test_mode
+# The bank's only clock gate is its root gate in the top, so no cell of
+# the partition takes a test enable.
+set test_enable        {}
 set scan_chains        {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}
 
 # ----------------------------------------------------------------------

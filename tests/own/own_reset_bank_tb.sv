@@ -37,7 +37,6 @@ module own_reset_bank_tb;
     .acc_set          (acc_set),
     .acc_line         (acc_line),
     .res_valid        (res_valid),
-    .res_hit          (),
     .res_snoop_kind   (),
     .res_snoop_agents (),
     .res_snoop_groups (),
@@ -50,7 +49,6 @@ module own_reset_bank_tb;
     .bist_busy        (bist_busy),
     .bist_fail        (bist_fail),
     .scan_en          (1'b0),
-    .test_mode        (1'b0),
     .scan_in          (2'b00),
     .scan_out         ()
   );

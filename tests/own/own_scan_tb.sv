@@ -76,7 +76,6 @@ module own_scan_tb;
     .acc_set          (8'd0),
     .acc_line         (4'd0),
     .res_valid        (),
-    .res_hit          (),
     .res_snoop_kind   (),
     .res_snoop_agents (),
     .res_snoop_groups (),
@@ -89,7 +88,6 @@ module own_scan_tb;
     .bist_busy        (),
     .bist_fail        (),
     .scan_en          (scan_en),
-    .test_mode        (test_mode),
     .scan_in          (scan_in),
     .scan_out         (scan_out)
   );
