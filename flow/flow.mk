@@ -16,21 +16,29 @@ bank_stage = env BLOCK=sf_bank BUILD_DIR=$(BANK_LAYOUT_DIR) NETLIST=$(BANK_NETLI
 # Bank partition
 # ----------------------------------------------------------------------
 
-$(BANK_LAYOUT_DIR)/1_floorplan.odb: $(BANK_NETLIST) $(BANK_FLOW) $(BANK_FLOW_SDC) flow/common/floorplan.tcl
+# Each stage is redone when the content of its inputs changes (see the
+# content stamps in the Makefile)
+$(BANK_LAYOUT_DIR)/1_floorplan.odb: $(STAMP_DIR)/sf_bank_floorplan.sha256
 	mkdir -p $(@D)
 	$(call bank_stage,floorplan)
 
-$(BANK_LAYOUT_DIR)/2_place.odb: $(BANK_LAYOUT_DIR)/1_floorplan.odb flow/common/place.tcl
+$(BANK_LAYOUT_DIR)/2_place.odb: $(STAMP_DIR)/sf_bank_place.sha256
 	$(call bank_stage,place)
 
-$(BANK_LAYOUT_DIR)/3_cts.odb: $(BANK_LAYOUT_DIR)/2_place.odb flow/common/cts.tcl flow/common/sram_clock.tcl
+$(BANK_LAYOUT_DIR)/3_cts.odb: $(STAMP_DIR)/sf_bank_cts.sha256
 	$(call bank_stage,cts)
 
-$(BANK_LAYOUT_DIR)/4_route.odb: $(BANK_LAYOUT_DIR)/3_cts.odb flow/common/route.tcl
+$(BANK_LAYOUT_DIR)/4_route.odb: $(STAMP_DIR)/sf_bank_route.sha256
 	$(call bank_stage,route)
 
-$(BANK_LAYOUT_DIR)/5_final.odb: $(BANK_LAYOUT_DIR)/4_route.odb flow/common/finish.tcl
+$(BANK_LAYOUT_DIR)/5_final.odb: $(STAMP_DIR)/sf_bank_finish.sha256
 	$(call bank_stage,finish)
+
+$(STAMP_DIR)/sf_bank_floorplan.sha256: $(BANK_NETLIST) $(BANK_FLOW) $(BANK_FLOW_SDC) flow/common/floorplan.tcl
+$(STAMP_DIR)/sf_bank_place.sha256:     $(BANK_LAYOUT_DIR)/1_floorplan.odb $(BANK_FLOW) $(BANK_FLOW_SDC) flow/common/place.tcl flow/common/check_place.tcl
+$(STAMP_DIR)/sf_bank_cts.sha256:       $(BANK_LAYOUT_DIR)/2_place.odb $(BANK_FLOW) $(BANK_FLOW_SDC) flow/common/cts.tcl flow/common/sram_clock.tcl
+$(STAMP_DIR)/sf_bank_route.sha256:     $(BANK_LAYOUT_DIR)/3_cts.odb $(BANK_FLOW) $(BANK_FLOW_SDC) flow/common/route.tcl
+$(STAMP_DIR)/sf_bank_finish.sha256:    $(BANK_LAYOUT_DIR)/4_route.odb $(BANK_FLOW) $(BANK_FLOW_SDC) flow/common/finish.tcl
 
 # The DEF of the placement, held to the floorplan and scan rules
 $(BANK_LAYOUT_DIR)/floorplan.pass: $(BANK_LAYOUT_DIR)/2_place.odb scripts/check_floorplan.tcl
@@ -146,7 +154,7 @@ $(TOP_LAYOUT_DIR)/clamps.pass: $(TOP_LAYOUT_DIR)/2_place.odb scripts/check_clamp
 	touch $@
 
 # Supply feed points of the bumps, as lines for the sign-off configuration
-$(TOP_LAYOUT_DIR)/bumps.toml: $(TOP_LAYOUT_DIR)/1_floorplan.odb scripts/bumps.tcl
+signoff/iapetus_sf_bumps.toml: $(TOP_LAYOUT_DIR)/1_floorplan.odb scripts/bumps.tcl
 	env DEF=$(TOP_LAYOUT_DIR)/1_floorplan.def BANK_LEF=$(BANK_LEF) OUT=$@ \
 	  $(OPENROAD) -exit -no_splash scripts/bumps.tcl > $(TOP_LAYOUT_DIR)/bumps.log 2>&1 \
 	  || { tail -n 5 $(TOP_LAYOUT_DIR)/bumps.log; exit 1; }
@@ -165,6 +173,6 @@ gds-top: $(TOP_GDS)
 
 check-clamps-top: $(TOP_LAYOUT_DIR)/clamps.pass
 
-bumps-top: $(TOP_LAYOUT_DIR)/bumps.toml
+bumps-top: signoff/iapetus_sf_bumps.toml
 
 pictures-top: $(TOP_LAYOUT_DIR)/2_place.png $(TOP_LAYOUT_DIR)/5_final.png
