@@ -34,7 +34,17 @@ source constraints/iapetus_sf_boundary.sdc
 # ----------------------------------------------------------------------
 
 # Static outside test, given the mesh budgets
-set_input_delay  {*}$mesh_flop -max 470 [get_ports scan_in*]
-set_input_delay  {*}$mesh_flop -min   0 [get_ports scan_in*]
-set_output_delay {*}$mesh_flop -max 530 [get_ports scan_out*]
-set_output_delay {*}$mesh_flop -min   0 [get_ports scan_out*]
+# Chain 2 ends on an hclk flop, so its ports count from hclk with the
+# bus budgets.
+set clk_chain_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
+set clk_chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
+
+set_input_delay  {*}$mesh_flop -max  470 $clk_chain_inputs
+set_input_delay  {*}$mesh_flop -min    0 $clk_chain_inputs
+set_output_delay {*}$mesh_flop -max  530 $clk_chain_outputs
+set_output_delay {*}$mesh_flop -min    0 $clk_chain_outputs
+
+set_input_delay  {*}$bus_flop  -max 1375 [get_ports {scan_in[2]}]
+set_input_delay  {*}$bus_flop  -min    0 [get_ports {scan_in[2]}]
+set_output_delay {*}$bus_flop  -max 1375 [get_ports {scan_out[2]}]
+set_output_delay {*}$bus_flop  -min    0 [get_ports {scan_out[2]}]

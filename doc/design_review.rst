@@ -12,11 +12,16 @@ IAPETUS-SF Design Review
 The plan was worked through concrete failing cases before design work
 began (DR-01 to DR-12), and again after its fixes had changed the
 architecture (DR-13 to DR-18). Each fault found is listed in the table
-below with its severity, its fix and the test or run that covers it.
+below with its severity, its fix and the test or run that covers it. Runs
+named ``test=...`` are runs of the top-level testbench, as the sign-off
+bench stage (``signoff run --only bench``) makes them. A fault is closed
+when its covering run exists and passes, and open otherwise. Where a row
+names the protocol models, their results are given in the Protocol Model
+Check section of the IAPETUS-SF Implementation Plan.
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 38 8 30 17 6
+   :widths: 7 33 7 27 21 5
 
    * - ID
      - Failing case
@@ -32,8 +37,9 @@ below with its severity, its fix and the test or run that covers it.
      - high
      - The set-busy check covers every access in flight to that set,
        whatever its age.
-     - ``test=set_busy_any_age``, pipeline model
-     - open
+     - ``test=hazards`` (seven timings), models: see section Protocol
+       Model Check
+     - closed
    * - DR-02
      - V (read unique, coarse hit in region R) holds its completion for
        responses or ``cmp_credit``. A misses in the same set and evicts R,
@@ -42,8 +48,9 @@ below with its severity, its fix and the test or run that covers it.
      - high
      - Region invalidation snoops wait until every entry of that region
        whose result has returned has sent its completion.
-     - ``test=region_inval_after_completion``, message model
-     - open
+     - ``test=hazards`` (completion held by ``cmp_credit``), models: see
+       section Protocol Model Check
+     - closed
    * - DR-03
      - After A evicts coarse region R, an older waiting V or a younger B to
        a line of R issues, misses because R is gone and completes unique
@@ -51,8 +58,9 @@ below with its severity, its fix and the test or run that covers it.
      - high
      - The evicting entry keeps R in its match field until its last
        response, and every entry of R waits for it, whatever its age.
-     - ``test=evicted_region_wait``, both models
-     - open
+     - ``test=hazards`` (older and younger requests to the evicted
+       region), models: see section Protocol Model Check
+     - closed
    * - DR-04
      - Access A starts at edge 3 and writes at edge 7. Access B to the same
        bank starts at edge 6 and reads at edge 7, on the edge of A's write.
@@ -60,9 +68,10 @@ below with its severity, its fix and the test or run that covers it.
      - A start is refused one or three edges after another start in the
        same bank, and an idle bank starts on any edge. Fixed start parity
        was rejected because it costs the idle case a cycle.
-     - ``test=bank_slot_spacing`` assertion in the bank, ``test=latency``
-       on both parities
-     - open
+     - Spacing assertion in ``rtl/bank/sf_bank_lookup.v``, active in every
+       testbench run, ``test=hazards`` (bursts to one bank and to all
+       banks), ``test=latency`` on both parities
+     - closed
    * - DR-05
      - The completion needs fields held in the 32x46 macros, whose read is
        clocked, and a request whose first output is its completion took
@@ -70,8 +79,8 @@ below with its severity, its fix and the test or run that covers it.
      - medium
      - The top carries the issued entry number beside the bank pipeline
        and reads the attributes at edge 7.
-     - ``test=latency``
-     - open
+     - ``test=latency`` (26 request kinds, both parities, 8 cycles)
+     - closed
    * - DR-06
      - A read shared accepted after the banks-off command is recorded in a
        bank that is then powered off and cleared. A request accepted after
@@ -81,8 +90,8 @@ below with its severity, its fix and the test or run that covers it.
      - A caching request accepted between the command and isolation aborts
        the sequence, wake starts on the level of a waiting caching entry,
        and waiting I/O entries take the no-snoop path with the banks off.
-     - ``test=banks_off_windows``
-     - open
+     - ``test=banks_off`` (OFF sweep over the three windows)
+     - closed
    * - DR-07
      - Shifting the top chain toggles the power sequencer's ``pwr_sf_en``
        and isolation registers, which can drop ``VDD_SF`` and gate the
@@ -90,8 +99,10 @@ below with its severity, its fix and the test or run that covers it.
      - high
      - ``test_mode`` holds ``pwr_sf_en`` high and the clamps open, stated
        as case values in shift.
-     - scan shift script with alternating patterns
-     - open
+     - Scan shift simulation (``make own-scan-top``), ``pwr_sf_en`` held
+       at 1 over 13,584 shifts and the bank chains intact through their
+       clamps
+     - closed
    * - DR-08
      - A wake two cycles after ``pwr_sf_en`` falls sees a stale high
        ``pwr_good`` and releases isolation. The regulator then drops the
@@ -100,9 +111,10 @@ below with its severity, its fix and the test or run that covers it.
      - Banks off is entered only after ``pwr_good`` is seen low and a
        minimum off time has passed, wake waits for a rising ``pwr_good``,
        and a fall while the banks are on asserts isolation at once.
-     - ``test=pwr_good_cases``, in the netlist simulation with ``VDD_SF``
-       off
-     - open
+     - ``test=banks_off`` (early wake, late ``pwr_good``),
+       ``test=pwr_lost`` (drop), netlist simulation with ``VDD_SF`` off
+       (``make own-rail``)
+     - closed
    * - DR-09
      - BIST of the attribute macros with 20 live entries zeroes their
        attributes, and the requesters never get completions. Bank BIST
@@ -111,8 +123,8 @@ below with its severity, its fix and the test or run that covers it.
      - A BIST start is accepted only while the top is quiesced and
        otherwise gets an AHB error. Bank BIST needs flushed caches and ends
        by clearing all sets.
-     - ``test=bist``
-     - open
+     - ``test=bist`` (start under traffic, full pass)
+     - closed
    * - DR-10
      - In steady overflow every merge evicts a coarse region and each agent
        of its groups answers. With one line per region that is four
@@ -122,18 +134,21 @@ below with its severity, its fix and the test or run that covers it.
      - The workload mix is derived (regions of eight lines in one group, at
        most 20% allocating, 0.09 responses per cycle), and the run reports
        lookup and response rates, merges and evictions.
-     - ``test=workload``
-     - open
+     - ``test=workload`` (939 lookups per kcycle, 0.066 responses per
+       cycle)
+     - closed
    * - DR-11
      - Back-to-back pairs left two 256x128 macros with 534 pins facing the
        partition edges and no cells in front of them, and the coarse macros
        above them filled 126 um of a 126 um core.
      - high
-     - Face-to-face pairs around two way-logic columns of about 34 um,
-       orientations MY, R0, MY, R0, and a core about 130 um tall.
-     - floorplan rules script (macro orientation and pin side), placed
-       layout picture
-     - open
+     - Face-to-face pairs around two way-logic columns, orientations MY,
+       R0, MY, R0, and a core 130.14 um tall. The columns are 21.7 um wide,
+       set by 53% utilization at the measured cell area.
+     - Floorplan rules script ``scripts/check_floorplan.tcl``
+       (``make check-floorplan-bank``), orientations MY R0 MY R0 and pin
+       sides
+     - closed
    * - DR-12
      - 32 entries at 0.9 requests per cycle allow a 35.6-cycle credit loop,
        of which at least 2 cycles are credit return and the mesh stop's
@@ -141,8 +156,9 @@ below with its severity, its fix and the test or run that covers it.
      - medium
      - The mean entry lifetime is budgeted at 33 cycles, and the workload
        reports lifetime and credit return time separately.
-     - ``test=workload``
-     - open
+     - ``test=workload`` (mean lifetime 15.0 cycles, credit return
+       1.0 cycle)
+     - closed
    * - DR-13
      - A's result carries evicted coarse region R and is registered at
        edge 7. The region compare against the tracker takes one more cycle,
@@ -155,8 +171,8 @@ below with its severity, its fix and the test or run that covers it.
        The set of that access stays busy for issue until edge 8 inclusive,
        and every entry of the region, whatever its age, waits for the last
        invalidation response of the evicting entry.
-     - ``test=evict_visible_late``
-     - open
+     - ``test=hazards`` (a request 1 to 10 cycles after an eviction)
+     - closed
    * - DR-14
      - Two banks started on the same edge return their results on the same
        edge, but the attribute macros have one read port, and one of the
@@ -165,8 +181,9 @@ below with its severity, its fix and the test or run that covers it.
      - Steering starts at most one bank access per edge over all four
        banks, so at most one result returns per edge. The peak becomes 1.0
        lookups per cycle against the target of 0.9.
-     - ``test=result_rate`` assertion, ``test=workload``
-     - open
+     - Assertion of one start per edge in ``rtl/top/sf_steer.v``, active
+       in every testbench run, ``test=workload``
+     - closed
    * - DR-15
      - Software writes the banks-off command after the flush, and a read
        shared is accepted in the clk domain while the command is still
@@ -179,8 +196,9 @@ below with its severity, its fix and the test or run that covers it.
        after ARMED is set. A caching request accepted while armed, or after
        OFF and before isolation, clears ARMED, aborts the sequence and sets
        the abort bit. OFF while not armed gets an AHB error.
-     - ``test=arm_abort``
-     - open
+     - ``test=banks_off`` (OFF without ARM, abort while armed and after
+       OFF)
+     - closed
    * - DR-16
      - Withholding credit returns does not stop a mesh stop that already
        holds credits. It sends requests after a BIST start that found the
@@ -195,8 +213,9 @@ below with its severity, its fix and the test or run that covers it.
        after each rise all credits are returned afresh. A BIST start needs
        the link low for at least 2 cycles, an empty tracker and no bank
        access in flight.
-     - ``test=link_active``, ``test=bist``
-     - open
+     - ``test=credits`` (messages on a down link, credits after the
+       rise), ``test=bist``
+     - closed
    * - DR-17
      - ``pwr_good`` falls while the banks are on and isolation is asserted
        at once. The results in flight pass the clamps as zeros, read as a
@@ -208,7 +227,7 @@ below with its severity, its fix and the test or run that covers it.
        is held without a completion until ``rst_n``, and software resets
        the node and invalidates the caches.
      - ``test=pwr_lost``
-     - open
+     - closed
    * - DR-18
      - The clamps sat where the partition outputs enter the strip. The
        outputs of a southern bank cross the channels first and get
@@ -216,8 +235,10 @@ below with its severity, its fix and the test or run that covers it.
        floating inputs while ``VDD_SF`` is off.
      - medium
      - Each clamp is placed directly at its partition output pin, with
-       nothing buffered between pin and clamp, and a floorplan rule checks
+       nothing buffered between pin and clamp, and a check script requires
        in the placed netlist that every partition output net drives
        exactly one clamp input and nothing else.
-     - clamp check script, netlist simulation with ``VDD_SF`` off
-     - open
+     - Clamp check ``scripts/check_clamps.tcl``
+       (``make check-clamps-top``, 344 outputs and 344 clamps), netlist
+       simulation with ``VDD_SF`` off (``make own-rail``)
+     - closed

@@ -10,10 +10,11 @@ IAPETUS-SF Integration Notes
 ========
 
 IAPETUS-SF is the snoop filter of one home node, delivered as a hardened
-block of about 278 x 312 um. The mesh stop abuts its north edge, and the
-AHB-Lite fabric reaches its west edge. The four bank partitions run on a
-switched rail (``VDD_SF``) that the package regulator drops while the caches
-are flushed, and the rest of the block stays on ``VDD``. Ports, registers
+block of 235.5 x 319.7 um. The mesh stop abuts its north edge, where the
+mesh channels, ``clk`` and ``rst_n`` enter. The AHB-Lite, regulator and
+test ports are on the west edge. The four bank partitions run on a switched
+rail (``VDD_SF``) that the package regulator drops while the caches are
+flushed, and the rest of the block stays on ``VDD``. Ports, registers
 and sequences are specified in the IAPETUS-SF Interface Specification.
 
 2 Views
@@ -41,11 +42,24 @@ macro paths are estimates.
 ====================
 
 ``VDD`` and ``VDD_SF`` are at the same voltage and share ``VSS``. Bumps lie
-on a 50 um pitch for each rail, with ``VSS`` bumps offset by half a pitch,
-``VDD_SF`` bumps over the partitions and ``VDD`` bumps over the north strip.
-``M8`` and ``M9`` carry both rails. The static IR drop on the die stays
-within 2.4% at the power of the sustained workload (3% at 1.25 times that
-power), and the package and bumps need a separate budget.
+on a 50 um pitch for each rail, with ``VSS`` bumps offset by half a pitch.
+The block has the bumps listed in the table below, and their positions are
+in ``signoff/iapetus_sf_bumps.toml``, which ``make bumps-top`` generates
+from the floorplan.
+
+========== ===== =====================
+Rail       Bumps Placed over
+========== ===== =====================
+``VDD_SF`` 25    The four partitions
+``VDD``    5     The north strip
+``VSS``    24    The whole die
+========== ===== =====================
+
+``M9`` carries all three nets across the die. ``M8`` carries ``VDD`` over
+the strip and ``VDD_SF`` over the partitions, with ``VSS`` between them.
+The static IR drop on the die is budgeted at 2.4% at the power of the
+sustained workload (3% at 1.25 times that power), and the package and
+bumps need a separate budget.
 
 4 Mesh Stop
 ===========
@@ -55,13 +69,14 @@ within 470 ps of the clock edge, and the filter's outputs are valid 530 ps
 before the next edge.
 
 The mesh stop sends a class 0 or class 1 message only against a credit of
-that class. ``req_link_active`` governs the credits. While it is low, the
-mesh stop sends nothing and discards every class 0 and class 1 credit it
-holds. After each rise, the filter returns 32 class 0 and 4 class 1 credits
-afresh, one per cycle on each wire, and the mesh stop returns its snoop and
-completion credits (at most 15 of each). A message is accepted only if
-``req_link_active`` was high in the cycle before. A later one is dropped
-and logged as a protocol error.
+that class. A class 1 credit returns in the second cycle after the edge
+that sampled its response. ``req_link_active`` governs the credits. While
+it is low, the mesh stop sends nothing and discards every class 0 and
+class 1 credit it holds. After each rise, the filter returns 32 class 0 and
+4 class 1 credits afresh, one per cycle on each wire, and the mesh stop
+returns its snoop and completion credits (at most 15 of each). A message
+is accepted only if ``req_link_active`` was high in the cycle before. A
+later one is dropped and logged as a protocol error.
 
 ``req_link_active`` is low while ``rst_n`` is asserted and until the clk
 domain has left reset, and while ``CTRL.LINK_EN`` is 0 once the tracker has
@@ -83,6 +98,14 @@ given in the IAPETUS-SF Interface Specification. The master must handle the
 error response. Registers behind the clk domain are reached by a handshake,
 and the master must accept several wait states. ``hclk`` is asynchronous to
 ``clk``, and the AHB-Lite ports have 1,375 ps each way.
+
+The master must not start a transfer in the two ``hclk`` cycles after
+``hresetn`` is released. Such a transfer is not performed, and it completes
+without wait states with an OKAY response and zero read data. After
+``rst_n`` is released, registers behind the clk domain answer with an error
+response for up to 16 ``clk`` cycles, so software must wait that long, or
+retry, before it relies on them. The Resets section of the IAPETUS-SF
+Interface Specification gives both rules.
 
 6 Regulator
 ===========

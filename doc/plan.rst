@@ -33,9 +33,17 @@ The four partitions sit on a separate rail (VDD_SF), which the package
 regulator drops when all cores are in package idle with their caches flushed.
 The top stays on VDD and keeps answering I/O-coherent requests.
 
-The planned size is about 98,000 cells as placed (20,000 in each partition
-and 18,000 in the top) and 27 SRAM macros. The number of precise ways per
-set moves the size most. It is planned at 8, and 6 to 10 are accepted.
+The first synthesis (``make synth-bank`` and ``make synth-top``) gave
+8,402 cells (1,604 registers) for a bank and 21,545 cells (5,557 registers)
+for the top's own logic, against the specification's limits of 40,000 and
+36,000. The bank is far below the planned 20,000 cells, so the planned size
+is corrected and nothing is added. The top is above its estimate of 18,000
+cells, because each tracker entry keeps 46 bits of fields and a 24-bit
+eviction tag, matched by three banks of comparators, and it stays inside
+its limit. The whole design is therefore about 8,400 x 4 + 21,500 = 55,000
+cells before scan, the clock tree and repair, with 27 SRAM macros. The
+number of precise ways per set moves the size most, and it stays at the
+planned 8 (section 4).
 
 Ports, message formats, registers, the power sequence, memory test, resets
 and the order of requests that meet on one address or resource are
@@ -195,10 +203,10 @@ model gives a read clock-to-output of about 218 ps (estimate). The register
 files' simulation models have ports that differ from their LEF views, and
 the project writes a replacement model for each.
 
-Because a precise way must stay 64 bits to hold the full tag, four macros
-hold eight ways at most. If the first cell count is high, the number of
-ways moves down. If it is low, the planned size is corrected and nothing is
-added.
+Because a precise way must stay 64 bits to hold the full tag, the four
+256x128 macros of a bank hold eight ways at most. The number of ways can
+therefore only move down, and 6 to 8 ways are accepted in this design, not
+10.
 
 5 Clocks, Resets and Modes
 ==========================
@@ -267,7 +275,9 @@ shift       ``scan_en`` 1, ``test_mode`` 1      All chains at 10 ns
 
 In shift, ``test_mode`` opens all clock gates, forces ``pwr_sf_en`` high
 and forces the clamps open. The rail then stays up and the partition chains
-stay visible while the power sequencer's registers shift.
+stay visible while the power sequencer's registers shift. The partition has
+no ``test_mode`` port, because its only clock gate is its root gate in the
+top, and its shift mode sets ``scan_en`` alone.
 
 6 Power
 =======
@@ -280,8 +290,10 @@ voltage and with a common ``VSS``. Inside a partition its rail is called
 ``VDD``. The UPF describes both domains. No level shifters are needed,
 because the voltages are equal. Each partition output is clamped to 0 by a
 plain AND gate in the top, whose enable comes from an always-on register of
-the power sequencer. The partition inputs need no clamps, because they are
-driven from the powered top into the switched domain.
+the power sequencer. Because every ``res_*`` output of a bank is zero while
+``res_valid`` is low, a clamped bank looks like a bank with no result.
+The partition inputs need no clamps, because they are driven from the
+powered top into the switched domain.
 
 6.2 Power sequence
 ------------------
@@ -321,14 +333,27 @@ in the Power sequence section of the IAPETUS-SF Interface Specification.
 6.3 Grid and bumps
 ------------------
 
+A partition's grid stops at ``M6``, with its supply pins on ``M6``. In the
+top, ``M7`` straps over each partition drop onto those pins. ``M8`` carries
+``VDD`` over the strip and the channel below it and ``VDD_SF`` over the
+partitions, with ``VSS`` between them throughout. ``M9`` carries all three
+nets across the die. Each ``M9`` strap joins only the ``M8`` straps of its
+own net, and the two rails meet nowhere. The top's straps on ``M5`` to
+``M7`` stop at the partition edges and are on ``VDD`` in the channels, like
+the clamps and repeaters there.
+
 Bumps lie on a 50 um pitch for each rail, with ``VSS`` bumps offset by half
-a pitch. ``VDD_SF`` bumps sit over the partitions and ``VDD`` bumps over
-the strip. ``M8`` and ``M9`` carry both rails across the die. A partition's
-grid stops at ``M6``, with its supply pins on ``M6``, and the top drops
-from ``M8`` through ``M7`` onto those pins. On the die of about
-278 x 312 um this gives five rows of five ``VDD_SF`` bumps over the partitions and
-one row of five ``VDD`` bumps along the strip (estimate until the die is
-fixed).
+a pitch. On the die of 235.5 x 319.7 um this gives the bumps listed in the
+table below. ``make bumps-top`` generates their feed points from the
+floorplan into ``signoff/iapetus_sf_bumps.toml``.
+
+========== ===== =====================
+Rail       Bumps Placed over
+========== ===== =====================
+``VDD_SF`` 25    The four partitions
+``VDD``    5     The strip
+``VSS``    24    The whole die
+========== ===== =====================
 
 6.4 IR-drop budget
 ------------------
@@ -375,69 +400,73 @@ A partition's six macros draw 11.6 mW, and the top's three draw 1.8 mW.
 ------------------
 
 The partition outline is derived in the table below from the macro outlines
-and the cell estimate. Cell area is taken at 0.13 um2 per cell until the
-first synthesis gives a measured figure.
+and the cell area of the first synthesis. The floorplan script counts every
+flop at the size of its scan flop, which replaces it after the floorplan.
 
-===================== ============================================ ===========
-Item                  Derivation                                   Value
-===================== ============================================ ===========
-Macro area            4 x 16.72 x 84.0 + 2 x 8.93 x 42.0           6,368 um2
-Cell area             20,000 x 0.13 um2                            2,600 um2
-Core area at 53%      (6,368 + 2,600) / 0.53                       16,920 um2
-Core height           84.0 + 2.0 halo + 42.0 + 2.0 edge margin     130 um
-Core width            4 x 16.72 + 2 way-logic columns of 34 um     135 um
-Utilization           8,968 / (135 x 130)                          51%
-Aspect                135 / 130                                    1.04
-===================== ============================================ ===========
+================= ============================================== ==================
+Item              Derivation                                     Value
+================= ============================================== ==================
+Macro area        4 x 16.72 x 84.0 + 2 x 8.93 x 42.0             6,368 um2
+Cell area         8,402 cells, flops at scan flop size           1,237 um2
+Core area at 53%  (6,368 + 1,237) / 0.53                         14,349 um2
+Core height       84.0 + 4.0 band + 42.0, in whole 0.27 um rows  130.14 um
+Way-logic column  (14,349 / 130.14 - 4 x 16.72) / 2              21.69 um
+Core width        4 x 16.72 + 2 x 21.69, in whole sites          110.27 um
+Aspect            130.14 / 110.27                                1.18
+Outline           Core and a 1.08 um margin on each side         112.43 x 132.30 um
+================= ============================================== ==================
 
-The height is fixed by the stack of one 256x128 and one 256x34 macro. The
-width is the free dimension and is set from the first synthesis count, so
-that the core is at 53%. At the estimate of 20,000 cells this gives a width
-of 130 um and columns of 31.7 um, and the planned 135 um reaches 53% at
-22,500 cells. The partition's outline equals its core, because it has no
-power ring and its grid is fed from above on ``M6``.
+The height is fixed by the stack of one 256x128 macro, the band under the
+coarse macro and one 256x34 macro. The width is the free dimension, and the
+way-logic columns take what 53% leaves of it. Utilization is 53.0% at the
+floorplan and 54% to 55% after placement and routing (``make layout-bank``).
+The margin holds no power ring, because the grid is fed from above on
+``M6``.
 
 7.2 Partition layout
 --------------------
 
 The four 256x128 macros stand in a row along the south edge as two
 face-to-face pairs. Each pair stands around a column of way logic (read
-data, tag compares and write data), about 34 um wide. From west to east
-their orientations are MY, R0, MY, R0, and the middle two stand back to
-back. The two 256x34 macros stand above the outer 256x128 macros at the
-west and east edges, with their pins facing inward (MY at the west, R0 at
-the east) and a 2 um halo under them. Port registers, the access scheduler,
-the merge and the result logic fill the north band between the coarse
-macros.
+data, tag compares and write data) 21.7 um wide. From west to east their
+orientations are MY, R0, MY, R0, and the middle two stand back to back.
+The two 256x34 macros stand above the outer 256x128 macros at the west and
+east edges, with their pins facing inward (MY at the west, R0 at the east),
+on a 4 um band that holds no rows. Rows stop 1.08 um short of every macro.
+Port registers, the access scheduler, the merge and the result logic fill
+the north band between the coarse macros.
 
-The 140 signal and clock pins of a partition are on ``M5`` along its north
-edge. They are clustered toward the edge that faces the central channel and
-end inward of the coarse macro on that side. Using one ``M5`` track in four
-(0.192 um), they take about 27 um of the edge. The partition routes on
-``M1`` to ``M6``.
+The 137 signal and clock pins of a partition are on ``M5`` along its north
+edge, clustered toward the east corner, and they end beside the east
+coarse macro. With the eastern copies mirrored in the top, the cluster
+faces the central channel in all four banks. Using one ``M5`` track in
+four (0.192 um), the pins take about 26 um of the edge. The supply pins are
+on ``M6``, and the partition routes on ``M1`` to ``M6``.
 
 7.3 Top level
 -------------
 
 The top is a rectangle. A strip of top logic runs along the north edge, and
 the four partitions sit 2x2 below it with plain channels between them. The
-sizes are derived in the table below.
+sizes are derived in the table below from the partition outline.
 
-===================== ================================================ ===========
-Item                  Derivation                                       Value
-===================== ================================================ ===========
-Top cell area         18,000 x 0.13 um2                                2,340 um2
-Top macro area        2 x 6.08 x 16.8 + 8.36 x 28.0                    438 um2
-Strip height          28.0 um snoop queue macro, 4 um above and below  36 um
-Channels              Clamps, repeaters and wires, at most 10 um       8 um
-Die width             135 + 8 + 135                                    278 um
-Die height            36 + 8 + 130 + 8 + 130                           312 um
-Strip utilization     2,778 / (278 x 36)                               28%
-===================== ================================================ ===========
+================== ===================================================== ==================
+Item               Derivation                                            Value
+================== ===================================================== ==================
+Partition outline  From the partition's LEF view                         112.43 x 132.30 um
+Row channels       30 rows of 0.27 um                                    8.10 um
+Central channel    167 ``M5`` tracks of 0.048 um                         8.02 um
+Strip height       134 rows, holding the 28.0 um snoop queue and halos   36.18 um
+Die width          1.30 + 112.43 + 8.02 + 112.43 + 1.30, in whole sites  235.49 um
+Die height         1.35 + 2 x (132.30 + 8.10) + 36.18 + 1.35             319.68 um
+================== ===================================================== ==================
 
-The strip height is set by the snoop queue macro rather than by area. The
-strip is therefore sparsely filled, and the top's repeaters and clamps use
-the channels as well.
+The strip starts at y 282.15 um. Its height is set by the snoop queue
+macro rather than by area. The top's cells take about 3,700 um2 at the
+floorplan, a third of the row area in the strip and the row channels,
+which leaves room for repeaters and clamps in the channels. The central channel is
+a whole number of ``M5`` tracks, so that the pins of the mirrored copies
+land on the top's tracks.
 
 Bank 0 is placed north-west, bank 1 north-east, bank 2 south-west and
 bank 3 south-east. The western copies are placed R0 and the eastern copies MY,
@@ -445,25 +474,32 @@ which brings the pins of each bank toward the central channel. The northern
 banks face the strip across the channel below it, and the southern banks
 face the crossing of the two channels. The top reaches the southern banks
 through the central channel and on ``M7`` over the northern banks, which
-route no higher than ``M6``. The 8 um central channel holds about 166
-``M5`` and 125 ``M7`` tracks for the 278 signal wires of the two southern
-banks, and ``M7`` over the northern banks takes the rest.
+route no higher than ``M6``. The central channel holds 167 ``M5`` and about
+125 ``M7`` tracks for the 274 signal and clock wires of the two southern
+banks, and ``M7`` over the northern banks takes the rest. The central
+channel holds no rows where it runs between two partitions, because global
+routing overflowed there while it held cells. Its crossing with the row
+channels keeps its rows.
 
-In the strip, the ingress and the tracker sit in the middle under the mesh
-pins, with the attribute macros beside the tracker. The snoop queue and the
-completion logic sit toward their output pins, and the AHB-Lite slave and
-the power sequencer at the west end next to the AHB-Lite pins. The bank
-root clock gates sit at the clock entry in the middle of the north edge.
+In the strip, the ingress and the tracker sit in the middle under the
+request pins, with the clock pin at the centre of the north edge. The
+attribute macros flank the tracker. The snoop queue stands toward the snoop
+pins at the east, with the snoop engine between it and the tracker, and the
+completion logic sits toward the completion pins at the west. The AHB-Lite
+slave and the power sequencer sit at the west end, where the AHB-Lite,
+regulator and test pins enter on the west edge. The bank root clock gates
+sit at the clock entry.
 
-Each clamp of a partition output is placed directly at that output pin, in
-the channel next to the pin, and nothing is buffered between the pin and
-its clamp. A buffer there would be on ``VDD`` with a floating input while
-``VDD_SF`` is off. A check script reads the placed netlist and requires
-every partition output net to drive exactly one clamp input and nothing
-else.
+The top holds 344 clamps, one for each of the 86 outputs of a bank in all
+four banks. Each clamp is placed
+directly at its partition output pin, in the channel next to the pin, and
+nothing is buffered between the pin and its clamp. A buffer there would be
+on ``VDD`` with a floating input while ``VDD_SF`` is off. The clamp check
+(``make check-clamps-top``) reads the placed netlist and requires every
+partition output net to drive exactly one clamp input and nothing else.
 
-The partitions route on ``M1`` to ``M6`` and the top on ``M1`` to ``M7``,
-and ``M8`` and ``M9`` carry both rails.
+The partitions route on ``M1`` to ``M6`` and the top on ``M1`` to ``M7``.
+The grid above them is described in section 6.3.
 
 8 Budgets
 =========
@@ -486,10 +522,10 @@ Total                                          0 to 8   8
 ============================================== ======== ======
 
 The count holds on either clock parity, because an idle bank starts on any
-edge. The uncontended latency run prints
-``FIGURE uncontended_latency_cycles N`` for each request kind and both
-parities. The
-workload does not print it, because its latency is contended.
+edge. The uncontended latency run (``test=latency``) measures every request
+kind on both parities and prints ``FIGURE uncontended_latency_cycles N``
+with the longest. The workload does not print it, because its latency is
+contended.
 
 8.2 Throughput
 --------------
@@ -521,49 +557,41 @@ credit return time. It prints ``FIGURE lookups_per_kcycle N``.
 
 All partition inputs and outputs are registered on both sides of the
 boundary, so a boundary path is one register, one wire and, on outputs, one
-clamp. The longest wire runs about 300 um from the strip to a southern
-bank. Budgets count from the mean clock arrival at the port registers, as
-sign-off measures them. The estimates in the table below are for RVT cells
-at the slow corner, with a 300 um wire in three segments of about 75 ps
-each (``BUFx4f`` into about 18 fF of ``M5`` or ``M7``).
+clamp. The longest wire runs about 170 um, from the strip down the central
+channel to the pins of a southern bank, which lie 148.5 um below the strip.
+The partition's port budgets are derived in the table below for the slow
+corner. They count from the mean clock arrival at the port registers, as
+sign-off measures them.
 
-================================================ ============ ============
-Item                                             Issue path   Result path
-================================================ ============ ============
-Launch register clock to output                  100 ps       100 ps
-Route between pin and port register in the bank  20 ps        20 ps
-Clamp driving the first wire segment             none         90 ps
-Wire of 300 um                                   225 ps       150 ps
-Capture register setup                           40 ps        40 ps
-Derate of 5%                                     20 ps        20 ps
-Skew allowance between the levels                100 ps       100 ps
-Setup uncertainty                                35 ps        35 ps
-Total                                            540 ps       555 ps
-================================================ ============ ============
+============================================ ======== ========
+Item                                         Input    Output
+============================================ ======== ========
+Top register clock to output                 130 ps   none
+Clamp at the partition pin                   none     30 ps
+Buffered channel wire of about 170 um        150 ps   150 ps
+Top register setup                           none     20 ps
+Spread of clock arrival between the levels   40 ps    40 ps
+Maximum delay budget                         320 ps   240 ps
+============================================ ======== ========
 
-The skew allowance covers what is left after the top's clock tree has
-balanced its port registers against the partition's insertion delay, which
-includes the bank's root clock gate. Both paths fit in 1176 ps with more
-than 600 ps to spare.
+After the 35 ps setup uncertainty this leaves 821 ps in the partition for
+an input and 901 ps for an output, and each needs only the short route
+between the pin and its port register. For hold, an input counts 20 of the
+50 ps that a top register takes at the fast corner, which gives a minimum
+of 20 ps. An output counts nothing beyond its clamp at the pin and has a
+minimum of 0 ps. In shift the partition's scan ports have 5,000 ps each way, which
+is the top's 4.0 ns scan port budget and up to 1 ns of wire and buffers
+across the top. Every partition input is driven by ``BUFx4_ASAP7_75t_R``,
+and every output carries 2 fF. The partition's boundary constraints and its
+sign-off configuration hold these values.
 
-The partition's port budgets are set from these paths, as listed in the
-table below. The top gets the larger share because its wire crosses the
-channels with repeaters, while the partition's port registers stand next to
-its pins.
-
-========================= ====== ======= ==========================================
-Budget                    Share  Value   Use (estimate)
-========================= ====== ======= ==========================================
-Input delay, maximum      60%    706 ps  Top register, wire, skew, 441 ps
-Output delay, maximum     60%    706 ps  Clamp, wire, top register setup, skew, 394 ps
-Partition's side          37%    435 ps  63 ps on inputs, 126 ps on outputs
-Setup uncertainty         3%     35 ps
-Input and output minimum  0      0 ps    Hold is checked in the flat timing run
-========================= ====== ======= ==========================================
-
-Each side keeps more than 250 ps of margin, and the top's share would hold
-a buffered wire of about 600 um. In banks_off the clamp enable is constant and the paths
-from the partitions are not timed.
+The top's clock tree balances its port registers against the insertion
+delay behind each partition clock pin, which includes the bank's root clock
+gate. The budgets hold in the first routed runs. The routed partition and
+the routed top both show positive setup and hold slack at the slow corner
+in the router's timing, and the partition also in its sign-off timing. The
+figures are kept with the run records. In banks_off the clamp enable is
+constant and the paths from the partitions are not timed.
 
 9 Idle Power
 ============
@@ -571,12 +599,12 @@ from the partitions are not timed.
 Standard-cell power with the clocks running and no requests must stay
 within 15% of the power at full load. With no requests the data is quiet,
 but ungated clock buffers and register clock pins still toggle each cycle.
-The banks hold about 80,000 of the 98,000 cells and most of the registers,
-and at full load each bank's clock runs nearly all the time (0.225 starts
-per cycle in each bank, each keeping the clock on for five edges). In a register-heavy
-design the clock network takes a third or more of the full-load power
-(estimate). Bank trees left running at idle would use up the budget by
-themselves.
+The banks hold about 33,600 of the 55,000 cells and 6,416 of the 11,973
+registers. At full load each bank's clock runs nearly all the time (0.225
+starts per cycle in each bank, each keeping the clock on for five edges).
+In a register-heavy design the clock network takes a third or more of the
+full-load power (estimate). Bank trees left running at idle would use up
+the budget by themselves.
 
 A root clock gate for each bank therefore sits next to the ``clk`` root and
 stops that bank's whole tree, including the top's branch to the partition.
@@ -592,7 +620,7 @@ is a registered copy of the issue and in-flight state, placed next to the
 gates. The gate sees the clock earlier than the registers that drive its
 enable, by about the depth of the top's tree, and a long enable path would
 fail its gating check. The gate's delay adds to the bank's insertion delay,
-which the boundary skew allowance covers.
+which the top's clock tree balances against its port registers.
 
 10 Test
 =======

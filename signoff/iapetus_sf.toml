@@ -80,3 +80,37 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the top's chains are stitched after the first placement, and the RTL ties scan_out[2:0] low"
+
+# ----------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+reason = "the clk-domain reset port, synchronized in the control block and then used synchronously"
+
+[[crossing]]
+scheme = "reset"
+from   = ["hresetn"]
+reason = "the hclk-domain reset port, synchronized in the control block and then used synchronously"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["pwr_good"]
+reason = "the regulator's power-good is asynchronous to both clocks"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ctrl.u_ahb.req_q", "u_ctrl.u_regs.ack_q", "u_ctrl.u_regs.ready_q"]
+reason = "request, acknowledge and ready levels of the register handshake between hclk and clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ctrl.u_ahb.index_q", "u_ctrl.u_ahb.write_q", "u_ctrl.u_ahb.wdata_q"]
+reason = "held while the request level is high; the clk side loads them only after its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ctrl.u_regs.rdata_q", "u_ctrl.u_regs.error_q"]
+reason = "held until the request falls; the hclk side loads them only after its synchronized acknowledge rises"
