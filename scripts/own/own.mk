@@ -34,7 +34,7 @@ OWN_UTILIZATION  := 53
 OWN_ASPECT       := 1.3
 
 # Skew allowance between the levels, from the plan's boundary budget
-OWN_SKEW_PS      := 100
+OWN_SKEW_PS      := 40
 
 # The testbench's files and its workload run, as design.json lists them
 OWN_TB_FILES     := tb/sf_tb_pkg.sv tb/sf_mesh_stop.sv tb/sf_ahb_master.sv tb/sf_regulator.sv tb/iapetus_sf_tb.sv
