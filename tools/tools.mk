@@ -77,8 +77,10 @@ $(BANK_NETLIST): LEVEL_SDC    = $(BANK_SDC)
 $(BANK_NETLIST): LEVEL_RESETS = $(BANK_RESETS)
 $(BANK_NETLIST): LEVEL_BOXES  =
 $(BANK_NETLIST): LEVEL_LIBS   =
-$(BANK_NETLIST): $(BANK_RTL) $(BANK_SDC) tools/synth.tcl
+$(BANK_NETLIST): $(STAMP_DIR)/synth_sf_bank.sha256
 	$(synthesize)
+
+$(STAMP_DIR)/synth_sf_bank.sha256: $(BANK_RTL) $(BANK_SDC) constraints/sf_bank_boundary.sdc tools/synth.tcl
 
 # The bank is a hardened partition: a black box here, timed by its own
 # Liberty view once the bank's layout has written one
@@ -88,26 +90,33 @@ $(TOP_NETLIST): LEVEL_SDC    = $(TOP_SDC)
 $(TOP_NETLIST): LEVEL_RESETS = $(TOP_RESETS)
 $(TOP_NETLIST): LEVEL_BOXES  = sf_bank
 $(TOP_NETLIST): LEVEL_LIBS   = $(wildcard $(BANK_LIB))
-$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(wildcard $(BANK_LIB)) tools/synth.tcl
+$(TOP_NETLIST): $(STAMP_DIR)/synth_iapetus_sf.sha256
 	$(synthesize)
+
+$(STAMP_DIR)/synth_iapetus_sf.sha256: $(TOP_RTL) $(TOP_SDC) constraints/iapetus_sf_boundary.sdc $(wildcard $(BANK_LIB)) tools/synth.tcl
 
 # ----------------------------------------------------------------------
 # Equivalence of a netlist to the RTL
 # ----------------------------------------------------------------------
 
 # The checker refuses paths through links and inputs in its working folder,
-# so it runs in the real synthesis folder with each level's files one below.
+# so it runs in the real synthesis folder with each job's files one below.
 # LEVEL_CANDIDATE is the synthesized netlist unless BANK_CANDIDATE or
 # TOP_CANDIDATE names another (a layout's netlist, for example).
 BANK_CANDIDATE ?= $(BANK_NETLIST)
 TOP_CANDIDATE  ?= $(TOP_NETLIST)
+EQUIV_WALL_S   ?= 3600
+
+# Copy of a netlist in which the ports of LEVEL_REMOVE_PORTS become wires
+remove_ports = perl -0pe 's/^(module\s+\w+\s*\()(.*?)(\);)/$$1 . join(",", grep { !m{^\s*($(subst $(space),|,$(LEVEL_REMOVE_PORTS)))\s*$$} } split(m{,}, $$2)) . $$3/mse; \
+                          s/^\s*output\s+(\[[^\]]*\]\s*)?($(subst $(space),|,$(LEVEL_REMOVE_PORTS)))\s*;/ wire $$1$$2;/mg'
 
 define prove
-	cp $(LEVEL_CANDIDATE) $(@D)/candidate.v
+	$(if $(LEVEL_REMOVE_PORTS),$(remove_ports),cat) $(LEVEL_CANDIDATE) > $(@D)/candidate.v
 	@printf '%s\n' \
 	  "input_paths:" \
-	  "  - ['$(LEVEL_TOP)/reference.v', '$(LEVEL_TOP)/reference.v.boxes']" \
-	  "  - ['$(LEVEL_TOP)/candidate.v', '$(LEVEL_TOP)/reference.v.boxes']" \
+	  "  - ['$(EQUIV_JOB)/reference.v', '$(EQUIV_JOB)/reference.v.boxes']" \
+	  "  - ['$(EQUIV_JOB)/candidate.v', '$(EQUIV_JOB)/reference.v.boxes']" \
 	  "verilog_design1_top: '$(LEVEL_TOP)'" \
 	  "verilog_design2_top: '$(LEVEL_TOP)'" \
 	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS) $(LEVEL_LIBS),'$(abspath $(lib))'))]" \
@@ -116,19 +125,22 @@ define prove
 	  "coarse_cells: true" \
 	  "clock: [$(subst $(space),$(comma) ,$(foreach clock,$(LEVEL_CLOCKS),'$(clock)'))]" \
 	  $(if $(word 2,$(LEVEL_CLOCKS)),"control_rule: off") \
+	  $(if $(LEVEL_CONSTANTS),"constants: {$(LEVEL_CONSTANTS)}") \
 	  "hints: ['$(LEVEL_TOP)/stages']" \
 	  "threads: $(TOOL_THREADS)" \
-	  "budget_wall_s: 3600" \
-	  "report_json: '$(LEVEL_TOP)/equiv.json'" \
-	  "log_file: '$(LEVEL_TOP)/equiv.log'" \
+	  "budget_wall_s: $(EQUIV_WALL_S)" \
+	  "report_json: '$(EQUIV_JOB)/equiv.json'" \
+	  "log_file: '$(EQUIV_JOB)/equiv.log'" \
 	  > $(@D)/equiv.yaml
 	rm -f $@
 	@echo "equivalence of $(LEVEL_CANDIDATE) to the RTL of $(LEVEL_TOP)"
-	@cd "$$(realpath $(SYNTH_DIR))" && $(EQCHECK) --config $(LEVEL_TOP)/equiv.yaml > $(LEVEL_TOP)/equiv.out 2>&1 \
-	  || { tail -n 3 $(LEVEL_TOP)/equiv.out; exit 1; }
+	@cd "$$(realpath $(SYNTH_DIR))" && $(EQCHECK) --config $(EQUIV_JOB)/equiv.yaml > $(EQUIV_JOB)/equiv.out 2>&1 \
+	  || { tail -n 3 $(EQUIV_JOB)/equiv.out; exit 1; }
 	@tail -n 1 $(@D)/equiv.out > $@
 	@cat $@
 endef
+
+EQUIV_JOB = $(notdir $(@D))
 
 $(SYNTH_DIR)/sf_bank/equiv.pass: LEVEL_TOP       = sf_bank
 $(SYNTH_DIR)/sf_bank/equiv.pass: LEVEL_CANDIDATE = $(BANK_CANDIDATE)
@@ -143,6 +155,48 @@ $(SYNTH_DIR)/iapetus_sf/equiv.pass: LEVEL_CLOCKS    = $(TOP_CLOCKS)
 $(SYNTH_DIR)/iapetus_sf/equiv.pass: LEVEL_LIBS      = $(wildcard $(BANK_LIB))
 $(SYNTH_DIR)/iapetus_sf/equiv.pass: $(TOP_NETLIST) $(TOP_CANDIDATE)
 	$(prove)
+
+# ----------------------------------------------------------------------
+# Equivalence of the placed bank
+# ----------------------------------------------------------------------
+
+# The placed netlist holds scan flops and stitched chains, while the RTL
+# ties scan_out low. The proof holds scan_en at 0 and leaves scan_out out
+# of both sides: the reference is written without it, and the candidate
+# is a copy in which it is a wire. PLACED_JOB and BANK_PLACED_NETLIST let
+# a case prove another netlist in a folder of its own.
+BANK_LAYOUT_DIR     ?= $(BUILD_DIR)/sf_bank
+BANK_PLACED_NETLIST ?= $(BANK_LAYOUT_DIR)/2_place.v
+PLACED_JOB          ?= sf_bank_place
+PLACED_PASS         := $(SYNTH_DIR)/$(PLACED_JOB)/equiv.pass
+
+$(PLACED_PASS): LEVEL_TOP          = sf_bank
+$(PLACED_PASS): LEVEL_CANDIDATE    = $(BANK_PLACED_NETLIST)
+$(PLACED_PASS): LEVEL_CLOCKS       = $(BANK_CLOCKS)
+$(PLACED_PASS): LEVEL_LIBS         =
+$(PLACED_PASS): LEVEL_CONSTANTS    = scan_en: 0
+$(PLACED_PASS): LEVEL_REMOVE_PORTS = scan_out
+$(PLACED_PASS): $(BANK_NETLIST) $(BANK_LAYOUT_DIR)/2_place.odb $(BANK_PLACED_NETLIST)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(GATESYN) ref --top $(LEVEL_TOP) $(addprefix --lib ,$(SLOW_LIBS)) --ignore-assertions \
+	  $(addprefix --remove-port ,$(LEVEL_REMOVE_PORTS)) --findings $(@D)/reference.findings \
+	  -o $(@D)/reference.v $(BANK_RTL) > $(@D)/reference.log 2>&1 \
+	  || { tail -n 5 $(@D)/reference.log; exit 1; }
+	$(prove)
+
+.PHONY: equiv-place-bank equiv-fault-bank
+
+equiv-place-bank: $(PLACED_PASS)
+
+# A copy of the placed netlist with one gate changed must fail the proof
+# as not equivalent, the checker's exit 1, and not for want of an answer
+BANK_FAULT_NETLIST := $(SYNTH_DIR)/sf_bank_fault.v
+
+equiv-fault-bank: $(BANK_LAYOUT_DIR)/2_place.odb $(BANK_NETLIST)
+	perl -pe '$$done ||= s/\bAND2x2_ASAP7_75t_(\w+) /OR2x2_ASAP7_75t_$$1 /' $(BANK_PLACED_NETLIST) > $(BANK_FAULT_NETLIST)
+	! $(MAKE) --no-print-directory equiv-place-bank PLACED_JOB=sf_bank_fault BANK_PLACED_NETLIST=$(BANK_FAULT_NETLIST)
+	grep -F 'NOT-EQUIVALENT (exit 1)' $(SYNTH_DIR)/sf_bank_fault/equiv.out
 
 # ----------------------------------------------------------------------
 # Layout
