@@ -25,12 +25,30 @@ TOP_CLOCKS  := clk hclk
 TOP_RESETS  := rst_n hresetn
 
 # Slow-corner timing view of the hardened bank, read by the top's synthesis
-BANK_LIB   ?= $(BUILD_DIR)/bank/views/sf_bank_slow.lib
+BANK_LIB   ?= $(BUILD_DIR)/sf_bank/views/sf_bank_slow.lib
 
 all: synth-bank synth-top
 
+# ----------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------
+
+# A stage depends on the stamp of its inputs, which lists their hashes and
+# is rewritten only when their content changes. A fresh checkout, or a
+# touched file with the same content, then redoes nothing.
+STAMP_DIR := $(BUILD_DIR)/stamps
+
+$(STAMP_DIR)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $* changed"; fi
+
+.PHONY: FORCE
+FORCE:
+
 include tools/tools.mk
 include flow/flow.mk
+include scripts/own/own.mk
 
 # ----------------------------------------------------------------------
 # Targets
@@ -55,3 +73,77 @@ model:
 
 clean:
 	rm -rf $(CLEAN_DIRS)
+
+# ----------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------
+
+SIGNOFF     ?= signoff
+CI_DIR      := $(BUILD_DIR)/signoff
+CI_FUNCTION ?= lock,design,bench,mutants
+
+.PHONY: ci ci-bank-place ci-early ci-early-bank ci-early-top ci-function ci-function-bank ci-function-top
+
+# Each level runs in a target of its own, so that under make -k a failure
+# at one level leaves the other reported
+ci: ci-bank-place ci-early ci-function
+
+ci-early: ci-early-bank ci-early-top
+
+ci-function: ci-function-bank ci-function-top
+
+# The bank's flow through global placement, held to the floorplan rules
+# and proved equal to the RTL
+ci-bank-place: place-bank check-floorplan-bank equiv-place-bank
+
+ci-early-bank: $(BANK_LAYOUT_DIR)/2_place.odb
+	$(SIGNOFF) run -j $(TOOL_THREADS) signoff/sf_bank.toml --early $(BANK_LAYOUT_DIR)/2_place.def --out $(CI_DIR)/ci_sf_bank_early
+
+# The top goes in as synthesized, with the bank a black box that has no
+# timing view yet
+ci-early-top: $(TOP_NETLIST)
+	$(SIGNOFF) run -j $(TOOL_THREADS) signoff/iapetus_sf.toml --early $(TOP_NETLIST) --out $(CI_DIR)/ci_iapetus_sf_early
+
+ci-function-bank:
+	$(SIGNOFF) run -j $(TOOL_THREADS) signoff/sf_bank.toml --only $(CI_FUNCTION) --out $(CI_DIR)/ci_sf_bank
+
+ci-function-top:
+	$(SIGNOFF) run -j $(TOOL_THREADS) signoff/iapetus_sf.toml --only $(CI_FUNCTION) --out $(CI_DIR)/ci_iapetus_sf
+
+# ----------------------------------------------------------------------
+# Faults that the flow must catch
+# ----------------------------------------------------------------------
+
+# Outside CI. Each case plants one fault into the bank's placement stage,
+# run from the good floorplan in a folder of its own, and passes when the
+# stage stops with the message of the check that should catch it.
+CASES_DIR  := $(BUILD_DIR)/cases
+FLOW_CASES := unconstrained unmatched macro_moved supply_open
+
+$(CASES_DIR)/unconstrained.fails: CASE_SDC     = tests/cases/bank_unconstrained.sdc
+$(CASES_DIR)/unconstrained.fails: CASE_MESSAGE = the constraints leave paths untimed
+$(CASES_DIR)/unmatched.fails:     CASE_SDC     = tests/cases/bank_unmatched.sdc
+$(CASES_DIR)/unmatched.fails:     CASE_MESSAGE = names objects that the design lacks
+$(CASES_DIR)/macro_moved.fails:   CASE_EDIT    = tests/cases/bank_macro_moved.tcl
+$(CASES_DIR)/macro_moved.fails:   CASE_MESSAGE = overlaps precise\[0\]
+$(CASES_DIR)/supply_open.fails:   CASE_EDIT    = tests/cases/bank_supply_open.tcl
+$(CASES_DIR)/supply_open.fails:   CASE_MESSAGE = supply pins are not on a supply net
+
+$(CASES_DIR)/unconstrained.fails: tests/cases/bank_unconstrained.sdc
+$(CASES_DIR)/unmatched.fails:     tests/cases/bank_unmatched.sdc
+$(CASES_DIR)/macro_moved.fails:   tests/cases/bank_macro_moved.tcl
+$(CASES_DIR)/supply_open.fails:   tests/cases/bank_supply_open.tcl
+
+$(CASES_DIR)/%.fails: $(BANK_LAYOUT_DIR)/1_floorplan.odb $(BANK_FLOW) $(BANK_FLOW_SDC) flow/common/place.tcl flow/common/check_place.tcl
+	rm -rf $(CASES_DIR)/$* $@
+	mkdir -p $(CASES_DIR)/$*
+	cp $(BANK_LAYOUT_DIR)/1_floorplan.odb $(CASES_DIR)/$*/
+	$(if $(CASE_EDIT),env BUILD_DIR=$(CASES_DIR)/$* $(call layout,$(CASE_EDIT),$(CASES_DIR)/$*/edit.log) > /dev/null)
+	! env BLOCK=sf_bank BUILD_DIR=$(CASES_DIR)/$* NETLIST=$(BANK_NETLIST) $(if $(CASE_SDC),SDC_FILE=$(CASE_SDC)) \
+	  $(call layout,flow/common/place.tcl,$(CASES_DIR)/$*/place.log) > $(CASES_DIR)/$*/place.out 2>&1
+	grep -F '$(CASE_MESSAGE)' $(CASES_DIR)/$*/place.out
+	touch $@
+
+.PHONY: ci-flow-cases
+
+ci-flow-cases: $(addprefix $(CASES_DIR)/,$(addsuffix .fails,$(FLOW_CASES))) equiv-fault-bank

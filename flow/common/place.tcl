@@ -4,6 +4,11 @@
 
 source flow/common/setup.tcl
 source flow/common/scan.tcl
+
+# A case under tests/cases may stand in for the constraints
+if {[info exists ::env(SDC_FILE)]} {
+  set sdc_file $::env(SDC_FILE)
+}
 load_stage 1_floorplan
 
 # ----------------------------------------------------------------------
@@ -34,6 +39,7 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 check_stage
+source flow/common/check_place.tcl
 
 save_stage 2_place
 write_verilog $build_dir/2_place.v
