@@ -147,3 +147,31 @@ $(CASES_DIR)/%.fails: $(BANK_LAYOUT_DIR)/1_floorplan.odb $(BANK_FLOW) $(BANK_FLO
 .PHONY: ci-flow-cases
 
 ci-flow-cases: $(addprefix $(CASES_DIR)/,$(addsuffix .fails,$(FLOW_CASES))) equiv-fault-bank
+
+# ----------------------------------------------------------------------
+# Full sign-off
+# ----------------------------------------------------------------------
+
+SIGNOFF_DIR := $(BUILD_DIR)/signoff
+
+.PHONY: signoff signoff-bank signoff-top doc-images
+
+# Every level from its sources to GDS, then the sign-off command at each
+# level, the partition first, and the project's own checks.
+signoff: signoff-bank signoff-top
+	$(MAKE) own-checks
+
+signoff-bank: layout-bank views-bank gds-bank check-floorplan-bank
+	$(SIGNOFF) run -j $(TOOL_THREADS) signoff/sf_bank.toml --out $(SIGNOFF_DIR)/sf_bank
+
+signoff-top: signoff-bank layout-top gds-top check-clamps-top bumps-top
+	$(SIGNOFF) run -j $(TOOL_THREADS) signoff/iapetus_sf.toml --out $(SIGNOFF_DIR)/iapetus_sf
+
+# Small copies of the layout pictures for the documents, made from the
+# pictures of the last layout of each level
+doc-images: pictures-bank pictures-top
+	mkdir -p doc/images
+	convert $(BANK_LAYOUT_DIR)/5_final.png -resize 480x doc/images/sf_bank_final.png
+	convert $(BANK_LAYOUT_DIR)/2_place.png -resize 480x doc/images/sf_bank_placed.png
+	convert $(TOP_LAYOUT_DIR)/5_final.png -resize 480x doc/images/iapetus_sf_final.png
+	convert $(TOP_LAYOUT_DIR)/2_place.png -resize 480x doc/images/iapetus_sf_placed.png

@@ -114,3 +114,22 @@ reason = "held while the request level is high; the clk side loads them only aft
 scheme = "qualified"
 from   = ["u_ctrl.u_regs.rdata_q", "u_ctrl.u_regs.error_q"]
 reason = "held until the request falls; the hclk side loads them only after its synchronized acknowledge rises"
+
+# ----------------------------------------------------------------------
+# Unread inputs
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "HTRANS[0] tells a sequential from a non-sequential transfer; the slave treats both alike and keeps no burst state"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no writable register field reaches above bit 15, and the register map makes those bits reserved"
+
+[[allow]]
+what   = "unread_input"
+names  = ["req_data[62]", "req_data[63]"]
+reason = "reserved bits of the request message, zero by the interface specification"

@@ -25,6 +25,15 @@ global_connect
 # Placement
 # ----------------------------------------------------------------------
 
+# The functional constraints hold the test inputs constant, and port
+# buffering and design repair pass over constant nets, which left the
+# clock gates' test enables with 1 ns edges. The case values are lifted
+# for both steps and restored after them.
+foreach port [list $scan_enable $test_enable] {
+  if {$port ne ""} {
+    unset_case_analysis [get_ports $port]
+  }
+}
 buffer_ports -buffer_cell $port_buffer
 global_connect
 
@@ -37,6 +46,7 @@ if {[file exists flow/$design/place.tcl]} {
 
 estimate_parasitics -placement
 repair_design
+read_constraints
 detailed_placement
 check_stage
 source flow/common/check_place.tcl

@@ -37,7 +37,9 @@ set strip_straps [expr {int(($core_y1 - $core_y0 - $strip_bottom) / $m8_pitch)}]
 set bank_straps  [expr {int($strip_bottom / $m8_pitch)}]
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch $m8_pitch -offset 2.0 \
   -number_of_straps $bank_straps -nets [list $partition_supply VSS]
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch $m8_pitch -offset [expr {$strip_bottom + 2.0}] \
+# The strip draws the top's whole current from one row of VDD bumps, so
+# its M8 straps are wider than over the partitions.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.0 -pitch $m8_pitch -offset [expr {$strip_bottom + 2.0}] \
   -number_of_straps $strip_straps -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 12.0 -offset 2.0 \
   -nets [list VSS VDD $partition_supply]
@@ -66,9 +68,14 @@ add_pdn_connect -grid partition -layers {M7 M8}
 # Register files
 # ----------------------------------------------------------------------
 
-# The macros bring their supply on M4 stripes, which the M5 straps cross.
+# The macros bring their supply on M4 stripes. The core's M5 straps cross
+# them only every 5.4 um, which left the attribute macros 17 mV below the
+# cells around them, so each macro gets its own M5 straps at a fifth of
+# that pitch, joined to the M4 stripes below and the M6 straps above.
 define_pdn_grid -name register_files -voltage_domains CORE -macro -cells {fakeregfile_.*} \
   -halo [list $macro_halo $bank_halo $macro_halo $bank_halo]
+add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3 -nets {VDD VSS}
 add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6} -cut_pitch 0.078
 
 pdngen
