@@ -659,7 +659,68 @@ Specification.
 11 Protocol Model Check
 =======================
 
-The protocol models are in ``model/`` and are run by ``make model``.
+Two Murphi models in ``model/`` check the protocol before and beside the
+RTL. ``make model`` runs them outside CI with rumur (Debian package
+``rumur``), builds the checkers with ``-O2 -mcx16``, and then runs a copy of
+each model with one fix removed, which must fail. The properties checked
+are listed below.
+
+=========== ================================================================
+Property    Rule
+=========== ================================================================
+Ownership   At most one agent holds a line unique, and none holds it shared beside it
+Data        Every cached copy and every I/O read holds the latest value
+Order       No snoop reaches an agent ahead of a completion that it covers, and completions to one line leave in acceptance order
+Deadlock    With input stopped, every open request completes
+=========== ================================================================
+
+Both models have two agents in one group, two regions of two lines in one
+bank set, one precise and one coarse way, and two tracker entries. This is
+the smallest size at which a merge evicts a coarse entry while requests
+collide, because two precise ways let one region fill the set by itself.
+The sizes and run times of the last ``make model`` are given below.
+
+============= ================================================ ========== ========
+Model         Contents                                         States     Run
+============= ================================================ ========== ========
+sf_messages   Agents, per-agent message order, sharers, group  5,927,096  86 s
+              bits, merge, coarse eviction, tracker rules,
+              region snoop wait, banks-off sequence
+sf_pipeline   The same edge by edge, with steering, B0 to B4,  3,825,065  162 s
+              blocking one edge after the result, one snoop
+              and one completion per edge
+============= ================================================ ========== ========
+
+The models leave out a separate I/O agent, more than one open request per
+agent, other sets and banks, the input register, the snoop queue, the
+attribute macros, the sharing of the request channel with responses,
+separate snoop and completion credits, loss of ``pwr_good``, the link state,
+memory test and resets.
+
+Where the plan was silent, the models take the rules of the interface
+specification, with these additions. The steering order is free, and the
+snoop engine and completion arbiter serve the oldest entry first. A snoop
+and a completion to one agent on one edge are queued snoop first. When an
+abort and isolation fall on one edge the abort wins. I/O requests on the
+no-snoop path still wait for older requests to their line. The set stays
+busy at edge 8 only after a result that carries an evicted region. In the
+message model an evict waiting in banks off also starts wake, which the
+RTL does not need because it completes an evict without a lookup there.
+
+Each removed fix gives a counterexample, listed below with its length in
+pipeline and message steps. Each is covered by a directed testbench run.
+
+=============================================== ======= ===================
+Fix removed                                     Steps   Run
+=============================================== ======= ===================
+Set busy for accesses of any age (DR-01)        18, 12  test=hazards
+Region snoop waits for completions (DR-02)      31, 15  test=hazards
+Region block for entries of any age (DR-03)     31, 18  test=hazards
+Block registered at edge 8 (DR-13)              28, 17  test=hazards
+Abort on a caching request while armed (DR-15)  14, 12  test=banks_off
+Wake on a waiting caching entry (DR-06)         6, 6    test=banks_off
+I/O entries take the no-snoop path (DR-06)      5, 6    test=banks_off
+=============================================== ======= ===================
 
 12 Sign-off
 ===========
