@@ -121,18 +121,28 @@ module sf_ahb_master (
     busy = requests.size() != 0;
   end
 
-  task automatic access(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
-                        input bit [2:0] size, output bit [31:0] rdata, output bit fault);
+  // Queue a transfer, so that several run back to back
+  function automatic longint post(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
+                                  input bit [2:0] size);
     longint ticket = issued;
     issued++;
     requests.push_back('{write, addr, wdata, size});
     busy = 1;
+    return ticket;
+  endfunction
+
+  task automatic collect(input longint ticket, output bit [31:0] rdata, output bit fault);
     while (served <= ticket)
       @(negedge hclk);
     rdata = answer_data[ticket];
     fault = answer_fault[ticket];
     answer_data.delete(ticket);
     answer_fault.delete(ticket);
+  endtask
+
+  task automatic access(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
+                        input bit [2:0] size, output bit [31:0] rdata, output bit fault);
+    collect(post(write, addr, wdata, size), rdata, fault);
   endtask
 
   task automatic read(input bit [11:0] addr, output bit [31:0] data, output bit fault);

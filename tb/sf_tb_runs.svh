@@ -246,6 +246,97 @@ task automatic latency_case(int kind, int shift, output int latency, output int 
   drain(2000);
 endtask
 
+// ----------------------------------------------------------------------
+// Allocation, merge victims and sharer removal
+// ----------------------------------------------------------------------
+
+// An unused set of the given bank, from the latency sequence of sets
+function automatic int fresh_set(int bank);
+  int s = next_set;
+  while (s % 4 != bank) begin
+    next_set = (next_set + 13) % 1024;
+    s = next_set;
+  end
+  next_set = (next_set + 13) % 1024;
+  return s;
+endfunction
+
+// A read for ownership from an agent that holds nothing in the set shows
+// the line's state through its snoops, which the bank model predicts
+task automatic probe(int agent, bit [43:0] addr);
+  serial(RD_UNIQUE, agent, addr);
+endtask
+
+// Eight ways of one region, then a ninth line of it merges the region itself
+task automatic own_merge_trial(int s);
+  int region = new_region();
+  for (int l = 0; l < 8; l++)
+    serial(RD_SHARED, 8 + l % 4, address(s, region, l));
+  serial(RD_UNIQUE, 13, address(s, region, 9));
+  probe(20, address(s, region, 0));
+  probe(21, address(s, region, 9));
+endtask
+
+// Ways 0 to 4 hold the requester's region with age 3, and among the other
+// regions way 7 alone has age 2, so its region is merged
+task automatic victim_age_trial(int s);
+  int own = new_region();
+  int aged = new_region();
+  int young = new_region();
+  for (int l = 0; l < 7; l++)
+    serial(RD_SHARED, 1, address(s, own, l));
+  serial(RD_SHARED, 5, address(s, aged, 0));
+  serial(EVICT, 1, address(s, own, 5));
+  serial(EVICT, 1, address(s, own, 6));
+  serial(RD_SHARED, 9, address(s, young, 0));
+  serial(RD_SHARED, 9, address(s, young, 1));
+  serial(RD_SHARED, 2, address(s, own, 7));
+  probe(20, address(s, aged, 0));
+  probe(21, address(s, young, 1));
+  probe(22, address(s, own, 7));
+endtask
+
+// The oldest other way is way 7, and its region's lowest way is way 6,
+// which the request then takes
+task automatic victim_lowest_trial(int s);
+  int own = new_region();
+  int merged = new_region();
+  int gone = new_region();
+  for (int l = 0; l < 6; l++)
+    serial(RD_SHARED, 1, address(s, own, l));
+  serial(RD_SHARED, 3, address(s, gone, 0));
+  serial(RD_SHARED, 5, address(s, merged, 0));
+  serial(EVICT, 3, address(s, gone, 0));
+  serial(RD_SHARED, 6, address(s, merged, 1));
+  serial(RD_SHARED, 2, address(s, own, 6));
+  probe(20, address(s, own, 6));
+  probe(21, address(s, merged, 1));
+endtask
+
+// An EVICT removes exactly its own agent from a way that agent 6 shares,
+// with a different agent in each way
+task automatic evict_trial(int s);
+  int region = new_region();
+  for (int l = 0; l < 8; l++) begin
+    serial(RD_SHARED, (20 + 5 * l) % 32, address(s, region, l));
+    serial(RD_SHARED, 6, address(s, region, l));
+  end
+  for (int l = 0; l < 8; l++)
+    serial(EVICT, (20 + 5 * l) % 32, address(s, region, l));
+  for (int l = 0; l < 8; l++)
+    probe(1, address(s, region, l));
+endtask
+
+task automatic allocation_trials();
+  for (int bank = 0; bank < 4; bank++) begin
+    own_merge_trial(fresh_set(bank));
+    victim_age_trial(fresh_set(bank));
+    victim_lowest_trial(fresh_set(bank));
+    evict_trial(fresh_set(bank));
+  end
+  drain(2000);
+endtask
+
 task automatic run_latency();
   int worst = 0;
   watchdog_cycles = 60000;
@@ -268,6 +359,7 @@ task automatic run_latency();
     check(covered[0] && covered[1], $sformatf("%s not measured on both clock parities", latency_name(kind)));
   end
   $display("FIGURE uncontended_latency_cycles %0d", worst);
+  allocation_trials();
   check_counters("latency");
 endtask
 
@@ -278,6 +370,9 @@ endtask
 task automatic run_reset_clk();
   bit [31:0] data;
   bit        fault;
+  bit [31:0] caught_data;
+  bit        caught_fault;
+  bit        caught_done = 0;
   sf_request first;
   watchdog_cycles = 30000;
   agents.delay_low = 1;
@@ -292,7 +387,20 @@ task automatic run_reset_clk();
   join_none
   cycles(1500);
   check(board.pending() != 0, "no request in flight when rst_n falls");
+
+  // A read caught in the crossing by the reset either errs or reads the value
+  fork
+    begin
+      ahb.read(REG_PWR_OFF_TIME, caught_data, caught_fault);
+      caught_done = 1;
+    end
+  join_none
+  cycles(4);
   clk_reset_begin();
+  while (!caught_done)
+    @(posedge clk);
+  check(caught_fault || caught_data == 32'h1234,
+        $sformatf("PWR_OFF_TIME read caught by the clk reset gives %h without an error", caught_data));
 
   // The hclk domain answers on its own meanwhile
   reg_expect(REG_ID, 32'h5346_0100, '1, "ID during the clk reset");
@@ -629,17 +737,28 @@ task automatic run_pwr_lost();
   check(pwr_sf_en, "pwr_sf_en fell after the loss of the rail");
   $display("pwr_lost: %0d requests had results at the loss, %0d held", had_result.size(), board.pending());
 
-  // Software restores the rail and resets the node
-  regulator.fault = 0;
-  while (!pwr_good)
-    @(posedge clk);
-  clk_reset_begin();
-  cycles(10);
-  @(negedge clk);
-  rst_n = 1;
-  release_cycle = mesh.cycle;
-  wait_link(20);
-  wait_ahb_ready();
+  // Software restores the rail and resets the node. The rail is lost once
+  // more while the reset's wake clears the sets, and that also fails.
+  for (int pass = 0; pass < 2; pass++) begin
+    regulator.fault = 0;
+    while (!pwr_good)
+      @(posedge clk);
+    clk_reset_begin();
+    cycles(10);
+    @(negedge clk);
+    rst_n = 1;
+    release_cycle = mesh.cycle;
+    wait_link(20);
+    wait_ahb_ready();
+    if (pass == 0) begin
+      reg_expect(REG_PWR_STATUS, {27'd0, 2'b10, PWR_WAKE_CLEAR}, 32'h1F, "state while the reset's wake clears the sets");
+      regulator.fault = 1;
+      cycles(20);
+      reg_expect(REG_PWR_STATUS, {27'd0, 2'b00, PWR_FAILED}, 32'h1F, "state after the loss of the rail in WAKE_CLEAR");
+      reg_expect(REG_ERR_STATUS, 32'd1, 32'd1, "PWR_LOST after the loss of the rail in WAKE_CLEAR");
+      check(pwr_sf_en, "pwr_sf_en fell after the loss of the rail in WAKE_CLEAR");
+    end
+  end
   wait_power(PWR_ON, 3000);
   reg_expect(REG_ERR_STATUS, 32'd0, 32'h7, "ERR_STATUS after the reset");
   make_pool(4, 3, 4, 500);
@@ -724,6 +843,22 @@ task automatic run_ahb();
   end
   reg_expect(REG_CTRL, 32'd1, '1, "CTRL after unmapped writes");
 
+  // Back-to-back accesses to the clk domain
+  begin
+    longint    tickets [4];
+    bit [31:0] expected [4] = '{32'd256, 32'd1, 32'd0, 32'd300};
+    tickets[0] = ahb.post(0, REG_PWR_OFF_TIME, 32'd0, 3'b010);
+    tickets[1] = ahb.post(0, REG_CTRL, 32'd0, 3'b010);
+    tickets[2] = ahb.post(1, REG_PWR_OFF_TIME, 32'd300, 3'b010);
+    tickets[3] = ahb.post(0, REG_PWR_OFF_TIME, 32'd0, 3'b010);
+    foreach (tickets[i]) begin
+      ahb.collect(tickets[i], data, fault);
+      check(!fault, $sformatf("back-to-back access %0d got an error response", i));
+      check(i == 2 || data == expected[i], $sformatf("back-to-back access %0d reads %h, expected %h", i, data, expected[i]));
+    end
+  end
+  reg_write(REG_PWR_OFF_TIME, 32'd256);
+
   // Error log: the first dropped message stays until PROTOCOL is cleared
   board.unexpected_allowed += 3;
   mesh.answers.push_back(request_message(SNP_RESP, 5'd3, 12'd0, 7'd0, 5'd7, 18'd0, 44'd0));
@@ -766,10 +901,20 @@ endtask
 // Memory test
 // ----------------------------------------------------------------------
 
-task automatic run_bist(); 
+// Ways 0 to 6 of the lowest 16 sets of each bank. March C- writes every
+// word before it reads one, so old contents cannot fail a macro.
+task automatic fill_low_sets(int region);
+  for (int l = 0; l < 7; l++)
+    for (int set_index = 0; set_index < 64; set_index++)
+      void'(issue(RD_SHARED, set_index % 32, address(set_index, region, l)));
+  drain(5000);
+endtask
+
+task automatic run_bist();
   bit [31:0] data;
   int        s = 77;
   int        region = new_region();
+  int        filled = new_region();
   longint    deadline;
   int        rises;
   watchdog_cycles = 60000;
@@ -792,6 +937,8 @@ task automatic run_bist();
   traffic_on = 0;
   drain(5000);
   flush_caches();
+
+  fill_low_sets(filled);
 
   // Quiesce through LINK_EN
   reg_write(REG_CTRL, 32'd0);
@@ -824,6 +971,32 @@ task automatic run_bist();
   reg_expect(REG_BIST_FAIL, 32'd0, '1, "BIST_FAIL after the full test");
   board.clear_filter();
 
+  // A clk reset cuts a bank test short, and the next one, on a used filter, passes
+  reg_write(REG_BIST_CTRL, 32'd2);
+  cycles(300);
+  reg_expect(REG_BIST_STATUS, 32'd3, 32'h7, "BIST_STATUS while a second test runs");
+  cycles(300);
+  clk_reset_begin();
+  cycles(10);
+  @(negedge clk);
+  rst_n = 1;
+  release_cycle = mesh.cycle;
+  wait_link(20);
+  wait_ahb_ready();
+  wait_power(PWR_ON, 3000);
+  reg_expect(REG_BIST_STATUS, 32'd0, '1, "BIST_STATUS after a clk reset during the bank test");
+  fill_low_sets(new_region());
+  reg_write(REG_CTRL, 32'd0);
+  wait_quiesced(2000);
+  reg_write(REG_BIST_CTRL, 32'd2);
+  deadline = mesh.cycle + 20000;
+  do
+    reg_read(REG_BIST_STATUS, data);
+  while (data[0] && mesh.cycle < deadline);
+  check(data[2:0] == 3'b010, $sformatf("BIST_STATUS %h after the bank test that follows a cut one", data));
+  reg_expect(REG_BIST_FAIL, 32'd0, '1, "BIST_FAIL after the bank test that follows a cut one");
+  board.clear_filter();
+
   // Link back: every credit returned afresh, one per cycle
   rises = mesh.link_rises;
   reg_write(REG_CTRL, 32'd1);
@@ -833,6 +1006,9 @@ task automatic run_bist();
   check(mesh.pulses0 == 32 && mesh.last_initial_pulse0_cycle - mesh.first_pulse0_cycle == 31,
         $sformatf("%0d class 0 credits returned after the link rose, not 32 in a row", mesh.pulses0));
   check(mesh.pulses1 == 4, $sformatf("%0d class 1 credits returned after the link rose", mesh.pulses1));
+
+  // The tests cleared the filter, so the caches drop what they still hold
+  flush_caches();
 
   // Traffic after, on empty banks
   serial(IO_READ, 0, address(s, region, 3));
@@ -946,6 +1122,43 @@ task automatic late_visibility_trial(int s, int offset);
            b.done_cycle - b.accept_cycle);
 endtask
 
+// DR-03 in the upper tracker entries: 21 requests wait behind one line
+// while a first eviction is followed by a request to its region, then a
+// second eviction in another bank, then another request to the first region
+task automatic crowded_eviction_trial(int s, int other_set);
+  int        first = new_region();
+  int        second = new_region();
+  bit [43:0] line = address(s + 20, new_region(), 0);
+  sf_request w, a, b, e, c;
+  sf_request fillers [$];
+  make_full(s, first, new_region(), new_region(), 2, 3);
+  make_full(other_set, second, new_region(), new_region(), 4, 5);
+  serial(RD_UNIQUE, 0, line);
+  agents.delay_low = 200;
+  agents.delay_high = 200;
+  w = issue(RD_SHARED, 1, line);
+  for (int i = 0; i < 20; i++)
+    fillers.push_back(issue(IO_READ, i % 8, line));
+  while (mesh.requests.size() != 0)
+    @(posedge clk);
+  cycles(2);
+  a = issue(RD_SHARED, 24, address(s, new_region(), 0));
+  b = issue(RD_UNIQUE, 29, address(s, first, 5));
+  e = issue(RD_SHARED, 25, address(other_set, new_region(), 0));
+  wait_first(e, 500);
+  cycles(10);
+  c = issue(RD_UNIQUE, 30, address(s, first, 2));
+  wait_done(b, 2000);
+  wait_done(c, 2000);
+  foreach (fillers[i])
+    wait_done(fillers[i], 2000);
+  drain(2000);
+  agents.delay_low = 2;
+  agents.delay_high = 2;
+  $display("hazards: with 21 entries waiting, requests to an evicted region waited %0d and %0d cycles",
+           b.done_cycle - b.accept_cycle, c.done_cycle - c.accept_cycle);
+endtask
+
 // DR-04 and DR-05: bursts to one bank and to all banks, one message per cycle
 task automatic burst_trial(int bank, int gap);
   sf_request burst [$];
@@ -978,6 +1191,7 @@ task automatic run_hazards();
   evicted_region_trial();
   for (int offset = 1; offset <= 10; offset++)
     late_visibility_trial(800 + 8 * offset, offset);
+  crowded_eviction_trial(500, 501);
   burst_trial(1, 0);
   burst_trial(2, 1);
   burst_trial(3, 2);
