@@ -80,7 +80,7 @@ clean:
 
 SIGNOFF     ?= signoff
 CI_DIR      := $(BUILD_DIR)/signoff
-CI_FUNCTION ?= lock,design,bench,mutants
+CI_FUNCTION ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-bank-place ci-early ci-early-bank ci-early-top ci-function ci-function-bank ci-function-top
 

@@ -26,9 +26,9 @@ register port is synchronous to the clock named in the table.
 ================== ===== ====== ======= ==========================================
 Port               Dir   Width  Clock   Function
 ================== ===== ====== ======= ==========================================
-clk                in    1      ,       Functional clock, 1176 ps
+clk                in    1      clock   Functional clock, 1176 ps
 rst_n              in    1      async   Reset of the clk domain, active low
-hclk               in    1      ,       AHB-Lite fabric clock, 2500 ps
+hclk               in    1      clock   AHB-Lite fabric clock, 2500 ps
 hresetn            in    1      async   Reset of the hclk domain, active low
 req_valid          in    1      clk     Request channel message valid
 req_data           in    96     clk     Request channel message
@@ -52,10 +52,10 @@ ahb_hreadyout      out   1      hclk    Slave ready (HREADYOUT)
 ahb_hresp          out   1      hclk    Error response
 pwr_sf_en          out   1      clk     Request for the VDD_SF rail
 pwr_good           in    1      async   VDD_SF rail is up, from the regulator
-scan_en            in    1      ,       Scan shift enable
-test_mode          in    1      ,       Test mode, held at 1 during scan
-scan_in            in    11     ,       Scan chain inputs
-scan_out           out   11     ,       Scan chain outputs
+scan_en            in    1      tester  Scan shift enable
+test_mode          in    1      tester  Test mode, held at 1 during scan
+scan_in            in    11     tester  Scan chain inputs
+scan_out           out   11     tester  Scan chain outputs
 ================== ===== ====== ======= ==========================================
 
 The scan chains are numbered as shown below. In the RTL the scan outputs
@@ -139,7 +139,7 @@ Bits      Field      Meaning
 [87:76]   txn        Transaction number, returned in the completion
 [75:69]   node       Requester's mesh node, returned in the completion
 [68:64]   entry      Snoop response only: entry number from the snoop
-[63:62]   ,          Reserved, zero
+[63:62]   reserved   Reserved, zero
 [61:44]   user       Request tag, returned in the completion
 [43:0]    addr       Physical address, bits [5:0] ignored
 ========= ========== ====================================================
@@ -209,7 +209,7 @@ Bits      Field      Meaning
 [61]      group      0 one agent, 1 a group of four agents
 [60:56]   target     Agent number, or group number in bits [58:56]
 [55:51]   entry      Tracker entry, to be returned in the response
-[50:44]   ,          Zero
+[50:44]   reserved   Zero
 [43:0]    addr       Line address (bits [5:0] zero) or region address
                      (bits [9:0] zero) for SNP_REGION
 ========= ========== ====================================================
@@ -413,12 +413,12 @@ STATUS        [0]     LINK_ACTIVE    0     ``req_link_active``
 STATUS        [1]     TRACKER_EMPTY  1     No tracker entry in use
 STATUS        [2]     BANKS_IDLE     1     No bank access in flight
 STATUS        [3]     QUIESCED       0     Link low for 2 cycles, tracker empty, banks idle
-PWR_CMD       [0]     ARM            ,     Arm banks-off entry
-PWR_CMD       [1]     OFF            ,     Start banks-off entry
-PWR_CMD       [2]     WAKE           ,     Start wake from banks off
+PWR_CMD       [0]     ARM            none  Arm banks-off entry
+PWR_CMD       [1]     OFF            none  Start banks-off entry
+PWR_CMD       [2]     WAKE           none  Start wake from banks off
 PWR_STATUS    [2:0]   STATE          5     Power state, table in section 5
 PWR_STATUS    [3]     ARMED          0     ARM has been seen and not cleared
-PWR_STATUS    [4]     PWR_GOOD       ,     Synchronized ``pwr_good``
+PWR_STATUS    [4]     PWR_GOOD       input Synchronized ``pwr_good``
 PWR_OFF_TIME  [15:0]  CYCLES         256   Minimum time with the rail off
 ERR_STATUS    [0]     PWR_LOST       0     ``pwr_good`` fell with the banks powered
 ERR_STATUS    [1]     PROTOCOL       0     A message was dropped
@@ -426,8 +426,8 @@ ERR_STATUS    [2]     ABORT          0     A banks-off entry was aborted
 ERR_INFO      [2:0]   OPCODE         0     Opcode of the first dropped message
 ERR_INFO      [7:3]   AGENT          0     Agent field of that message
 ERR_INFO      [9:8]   CAUSE          0     1 link down, 2 no entry, 3 unexpected response
-BIST_CTRL     [0]     TOP            ,     Test the three top macros
-BIST_CTRL     [1]     BANKS          ,     Test the 24 bank macros
+BIST_CTRL     [0]     TOP            none  Test the three top macros
+BIST_CTRL     [1]     BANKS          none  Test the 24 bank macros
 BIST_STATUS   [0]     BUSY           0     Test running
 BIST_STATUS   [1]     DONE           0     A test has finished since reset
 BIST_STATUS   [2]     FAIL           0     The last test found a fault
