@@ -10,6 +10,13 @@ source flow/$design/clock.tcl
 global_connect
 detailed_placement
 
+# The tree builder moves clock gates next to their registers, far from
+# where their test enables were buffered.
+free_test_inputs
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
 # ----------------------------------------------------------------------
 # Repair against the built tree
 # ----------------------------------------------------------------------

@@ -25,15 +25,7 @@ global_connect
 # Placement
 # ----------------------------------------------------------------------
 
-# The functional constraints hold the test inputs constant, and port
-# buffering and design repair pass over constant nets, which left the
-# clock gates' test enables with 1 ns edges. The case values are lifted
-# for both steps and restored after them.
-foreach port [list $scan_enable $test_enable] {
-  if {$port ne ""} {
-    unset_case_analysis [get_ports $port]
-  }
-}
+free_test_inputs
 buffer_ports -buffer_cell $port_buffer
 global_connect
 

@@ -67,6 +67,18 @@ proc read_constraints {} {
   }
 }
 
+# The functional constraints hold the test inputs constant, and port
+# buffering and design repair pass over constant nets, which left the
+# clock gates' test enables with 1 ns edges. The case values are lifted
+# while those steps run and read again after them.
+proc free_test_inputs {} {
+  foreach port [list $::scan_enable $::test_enable] {
+    if {$port ne ""} {
+      unset_case_analysis [get_ports $port]
+    }
+  }
+}
+
 # The platform estimates clock wires at 51 ohm/um, far above the layer
 # that carries the trunks.
 proc set_estimates {} {

@@ -33,14 +33,17 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5   -pitch 10.8 -off
 # its own net, so the rails meet nowhere and VSS is one net.
 set m8_pitch     10.0
 set strip_bottom [expr {$strip_y0 - $channel_h - $core_y0}]
-set strip_straps [expr {int(($core_y1 - $core_y0 - $strip_bottom) / $m8_pitch)}]
 set bank_straps  [expr {int($strip_bottom / $m8_pitch)}]
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch $m8_pitch -offset 2.0 \
   -number_of_straps $bank_straps -nets [list $partition_supply VSS]
-# The strip draws the top's whole current from one row of VDD bumps, so
-# its M8 straps are wider than over the partitions.
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.0 -pitch $m8_pitch -offset [expr {$strip_bottom + 2.0}] \
+
+# The strip draws the top's whole current from one row of bumps, so its
+# M8 straps are wider and twice as dense as over the partitions.
+set strip_pitch [expr {$m8_pitch / 2}]
+set strip_straps [expr {int(($core_y1 - $core_y0 - $strip_bottom) / $strip_pitch)}]
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 0.5 -pitch $strip_pitch -offset [expr {$strip_bottom + 0.5}] \
   -number_of_straps $strip_straps -nets {VDD VSS}
+
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 12.0 -offset 2.0 \
   -nets [list VSS VDD $partition_supply]
 
