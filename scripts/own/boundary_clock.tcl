@@ -46,7 +46,7 @@ set result {}
 foreach bank $banks {
   set inputs  [get_pins $bank/* -filter "direction == input"]
   set outputs [get_pins $bank/* -filter "direction == output"]
-  set inputs  [lsearch -all -inline -not -regexp [lmap pin $inputs { get_full_name $pin }] {/(clk|scan_\w+(\[\d+\])?|test_mode)$}]
+  set inputs  [lsearch -all -inline -not -regexp [lmap pin $inputs { get_full_name $pin }] {/(clk|scan_\w+(\[\d+\])?)$}]
   set outputs [lsearch -all -inline -not -regexp [lmap pin $outputs { get_full_name $pin }] {/scan_out}]
   lappend issue  {*}[pairs [get_pins $inputs]]
   lappend result {*}[pairs [get_pins $outputs]]

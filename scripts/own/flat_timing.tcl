@@ -2,10 +2,14 @@
 # flat_timing.tcl  Setup and hold across both levels in one mode
 # ----------------------------------------------------------------------
 
-# Run by the router's Tcl shell with the variables of levels.tcl, and
-# OWN_MODE (func, banks_off or shift) and OWN_SDC (the top's SDC of that
-# mode). The bank's four copies are timed inside the top, each with its
-# own parasitics, at the slow and the fast corner.
+# Run by OpenSTA (sta) with the variables of levels.tcl, and OWN_MODE
+# (func, banks_off or shift) and OWN_SDC (the top's SDC of that mode).
+# The bank's four copies are timed inside the top, each with its own
+# parasitics, at the slow and the fast corner.
+
+# The router's timer is not used, because by default it adds delay where
+# one signal reaches several inputs of a gate. The sign-off timer does
+# not, and in banks_off that alone turned a top path of +97 ps into -7 ps.
 
 source scripts/own/levels.tcl
 
@@ -46,7 +50,7 @@ rename sdc_set_disable_timing set_disable_timing
 
 # A net left without parasitics would be timed as a bare pin. Tie cells
 # drive nothing that the extraction sees, so a few are allowed.
-tee -quiet -variable annotation {report_parasitic_annotation}
+with_output_to_variable annotation { report_parasitic_annotation }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   give_up "no parasitic annotation report"
 }

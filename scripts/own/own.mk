@@ -117,12 +117,19 @@ $(OWN_DIR)/spef/iapetus_sf.spef: scripts/own/extract.tcl own-always
 # Functions
 # ----------------------------------------------------------------------
 
-# A router script's own lines, without the tool's messages
-own_lines = grep -Ev '^(\[|read |generated-by)' $(1)
+# A script's own lines, without the tool's messages
+own_lines = grep -Ev '^(\[|read |generated-by|Warning [0-9]+: )' $(1)
 
 # $(call own_layout,SCRIPT,NAME,VARIABLES): a router script in OWN_DIR/NAME
 own_layout = mkdir -p $(dir $(OWN_DIR)/$(2)); \
              env $(3) $(call layout,$(1),$(OWN_DIR)/$(2).log) > $(OWN_DIR)/$(2).out 2>&1; \
+             status=$$?; $(call own_lines,$(OWN_DIR)/$(2).out); exit $$status
+
+# $(call own_timing,SCRIPT,NAME,VARIABLES): a timer script in OWN_DIR/NAME
+OWN_STA ?= sta
+
+own_timing = mkdir -p $(dir $(OWN_DIR)/$(2)); \
+             env $(3) $(OWN_STA) -exit -no_splash -threads $(TOOL_THREADS) $(1) > $(OWN_DIR)/$(2).out 2>&1; \
              status=$$?; $(call own_lines,$(OWN_DIR)/$(2).out); exit $$status
 
 # $(call own_judge,LOG): a bench run's figures and verdict
@@ -270,7 +277,7 @@ own-boundary: $(OWN_LEVEL_FILES)
 own-flat: own-flat-func own-flat-banks_off own-flat-shift
 
 own-flat-func own-flat-banks_off own-flat-shift: own-flat-%: $(OWN_LEVEL_FILES)
-	@$(call own_layout,scripts/own/flat_timing.tcl,flat/$*,$(OWN_LEVELS) OWN_MODE=$* OWN_SDC=$(call own_sdc,$*))
+	@$(call own_timing,scripts/own/flat_timing.tcl,flat/$*,$(OWN_LEVELS) OWN_MODE=$* OWN_SDC=$(call own_sdc,$*))
 
 # ----------------------------------------------------------------------
 # Bad inputs, each of which its check must fail
@@ -298,5 +305,5 @@ own-cases: $(OWN_CELL_MODELS) $(OWN_LEVEL_FILES) $(OWN_DIR)/sim/own_bank_core.v
 	    $(OWN_CASES)/shape_check.out,aspect 4.000 above)
 	@$(call own_expect_fail,$(call own_layout,scripts/own/boundary_clock.tcl,cases/boundary,$(OWN_LEVELS) \
 	    OWN_SDC=tests/cases/boundary_slow_gate.sdc OWN_SKEW_PS=$(OWN_SKEW_PS)),$(OWN_CASES)/boundary_check.out,skew across the boundary above)
-	@$(call own_expect_fail,$(call own_layout,scripts/own/flat_timing.tcl,cases/flat,$(OWN_LEVELS) OWN_MODE=tight \
+	@$(call own_expect_fail,$(call own_timing,scripts/own/flat_timing.tcl,cases/flat,$(OWN_LEVELS) OWN_MODE=tight \
 	    OWN_SDC=tests/cases/flat_tight.sdc),$(OWN_CASES)/flat_check.out,FIGURE flat_setup_slack_tight_slow_ps -)

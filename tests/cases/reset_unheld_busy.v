@@ -5,9 +5,9 @@
 // The flop behind init_busy takes its own output and no reset, so it
 // keeps the unknown value it starts with.
 module sf_bank (clk, rst_n, acc_valid, acc_op, acc_agent, acc_tag, acc_set, acc_line,
-    res_valid, res_hit, res_snoop_kind, res_snoop_agents, res_snoop_groups, res_merge,
+    res_valid, res_snoop_kind, res_snoop_agents, res_snoop_groups, res_merge,
     res_evict_valid, res_evict_tag, res_evict_groups, init_busy, bist_start, bist_busy,
-    bist_fail, scan_en, test_mode, scan_in, scan_out);
+    bist_fail, scan_en, scan_in, scan_out);
   input clk;
   input rst_n;
   input acc_valid;
@@ -17,7 +17,6 @@ module sf_bank (clk, rst_n, acc_valid, acc_op, acc_agent, acc_tag, acc_set, acc_
   input [7:0] acc_set;
   input [3:0] acc_line;
   output res_valid;
-  output [1:0] res_hit;
   output res_snoop_kind;
   output [31:0] res_snoop_agents;
   output [7:0] res_snoop_groups;
@@ -30,7 +29,6 @@ module sf_bank (clk, rst_n, acc_valid, acc_op, acc_agent, acc_tag, acc_set, acc_
   output bist_busy;
   output [5:0] bist_fail;
   input scan_en;
-  input test_mode;
   input [1:0] scan_in;
   output [1:0] scan_out;
 
@@ -40,7 +38,6 @@ module sf_bank (clk, rst_n, acc_valid, acc_op, acc_agent, acc_tag, acc_set, acc_
 
   assign init_busy = held;
   assign res_valid = 1'b0;
-  assign res_hit = 2'b00;
   assign res_snoop_kind = 1'b0;
   assign res_snoop_agents = 32'd0;
   assign res_snoop_groups = 8'd0;

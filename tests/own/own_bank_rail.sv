@@ -18,7 +18,6 @@ module sf_bank (
   input  [7:0]  acc_set,
   input  [3:0]  acc_line,
   output        res_valid,
-  output [1:0]  res_hit,
   output        res_snoop_kind,
   output [31:0] res_snoop_agents,
   output [7:0]  res_snoop_groups,
@@ -31,7 +30,6 @@ module sf_bank (
   output        bist_busy,
   output [5:0]  bist_fail,
   input         scan_en,
-  input         test_mode,
   input  [1:0]  scan_in,
   output [1:0]  scan_out
 );
@@ -51,7 +49,7 @@ module sf_bank (
 
   assign core_clk = clk & !off;
 
-  wire [87:0] core_out;
+  wire [85:0] core_out;
 
   own_bank_core u_core (
     .clk              (core_clk),
@@ -63,38 +61,35 @@ module sf_bank (
     .acc_set          (acc_set),
     .acc_line         (acc_line),
     .res_valid        (core_out[0]),
-    .res_hit          (core_out[2:1]),
-    .res_snoop_kind   (core_out[3]),
-    .res_snoop_agents (core_out[35:4]),
-    .res_snoop_groups (core_out[43:36]),
-    .res_merge        (core_out[44]),
-    .res_evict_valid  (core_out[45]),
-    .res_evict_tag    (core_out[69:46]),
-    .res_evict_groups (core_out[77:70]),
-    .init_busy        (core_out[78]),
+    .res_snoop_kind   (core_out[1]),
+    .res_snoop_agents (core_out[33:2]),
+    .res_snoop_groups (core_out[41:34]),
+    .res_merge        (core_out[42]),
+    .res_evict_valid  (core_out[43]),
+    .res_evict_tag    (core_out[67:44]),
+    .res_evict_groups (core_out[75:68]),
+    .init_busy        (core_out[76]),
     .bist_start       (bist_start),
-    .bist_busy        (core_out[79]),
-    .bist_fail        (core_out[85:80]),
+    .bist_busy        (core_out[77]),
+    .bist_fail        (core_out[83:78]),
     .scan_en          (scan_en),
-    .test_mode        (test_mode),
     .scan_in          (scan_in),
-    .scan_out         (core_out[87:86])
+    .scan_out         (core_out[85:84])
   );
 
-  wire [87:0] pins = (off || stale) ? {88{1'bx}} : core_out;
+  wire [85:0] pins = (off || stale) ? {86{1'bx}} : core_out;
 
   assign res_valid        = pins[0];
-  assign res_hit          = pins[2:1];
-  assign res_snoop_kind   = pins[3];
-  assign res_snoop_agents = pins[35:4];
-  assign res_snoop_groups = pins[43:36];
-  assign res_merge        = pins[44];
-  assign res_evict_valid  = pins[45];
-  assign res_evict_tag    = pins[69:46];
-  assign res_evict_groups = pins[77:70];
-  assign init_busy        = pins[78];
-  assign bist_busy        = pins[79];
-  assign bist_fail        = pins[85:80];
-  assign scan_out         = pins[87:86];
+  assign res_snoop_kind   = pins[1];
+  assign res_snoop_agents = pins[33:2];
+  assign res_snoop_groups = pins[41:34];
+  assign res_merge        = pins[42];
+  assign res_evict_valid  = pins[43];
+  assign res_evict_tag    = pins[67:44];
+  assign res_evict_groups = pins[75:68];
+  assign init_busy        = pins[76];
+  assign bist_busy        = pins[77];
+  assign bist_fail        = pins[83:78];
+  assign scan_out         = pins[85:84];
 
 endmodule
