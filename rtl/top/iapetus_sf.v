@@ -259,6 +259,7 @@ module iapetus_sf (
   sf_tracker u_tracker (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .reset_port_n       (rst_n),
     .test_mode          (test_mode),
     .alloc_valid        (alloc_valid),
     .msg_opcode         (msg_opcode),
@@ -312,6 +313,7 @@ module iapetus_sf (
   sf_steer u_steer (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .reset_port_n   (rst_n),
     .test_mode      (test_mode),
     .entry_fields   (entry_fields),
     .entry_valid    (entry_valid),
@@ -526,6 +528,7 @@ module iapetus_sf (
   sf_result u_result (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .reset_port_n        (rst_n),
     .test_mode           (test_mode),
     .bank_result         (bank_result),
     .bank_status         (bank_status),
@@ -556,6 +559,7 @@ module iapetus_sf (
   sf_snoop u_snoop (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .reset_port_n        (rst_n),
     .test_mode           (test_mode),
     .result_valid        (result_valid),
     .result_snoops       (result_snoops),
@@ -592,6 +596,7 @@ module iapetus_sf (
   sf_complete u_complete (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .reset_port_n    (rst_n),
     .test_mode       (test_mode),
     .result_valid    (result_valid),
     .result_snoops   (result_snoops),

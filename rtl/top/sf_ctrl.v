@@ -190,6 +190,7 @@ module sf_ctrl (
   sf_pwr_seq u_pwr_seq (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .reset_port_n     (rst_n),
     .pwr_good         (pwr_good_sync),
     .cmd_arm          (cmd_arm),
     .cmd_off          (cmd_off),

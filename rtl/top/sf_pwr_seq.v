@@ -5,6 +5,7 @@
 module sf_pwr_seq (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        reset_port_n,
 
   // Commands and conditions
   input  wire        pwr_good,
@@ -218,8 +219,10 @@ module sf_pwr_seq (
   end
 
   // Isolation is released only over banks that are powered, clocked and out of reset
+  // Checks run only with the reset port released too, because after a
+  // start from any state the synchronized reset arrives two cycles late.
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_port_n) begin
       assert (iso_on_q | (pwr_sf_en_q & bank_rst_n_q & bank_clk_allow_q));
     end
   end

@@ -5,6 +5,7 @@
 module sf_result (
   input  wire           clk,
   input  wire           rst_n,
+  input  wire           reset_port_n,
   input  wire           test_mode,
 
   // Clamped bank outputs
@@ -160,8 +161,10 @@ module sf_result (
   // Checks
   // ------------------------------------------------------------------
 
+  // Checks run only with the reset port released too, because after a
+  // start from any state the synchronized reset arrives two cycles late.
   always @(posedge clk) begin
-    if (rst_n && expected_q && !fail_hold) begin
+    if (rst_n && reset_port_n && expected_q && !fail_hold) begin
       assert (chosen[0]);
     end
   end

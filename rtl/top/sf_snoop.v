@@ -5,6 +5,7 @@
 module sf_snoop (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        reset_port_n,
   input  wire        test_mode,
 
   // Registered result, edge 7
@@ -396,8 +397,10 @@ module sf_snoop (
   // Checks
   // ------------------------------------------------------------------
 
+  // Checks run only with the reset port released too, because after a
+  // start from any state the synchronized reset arrives two cycles late.
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_port_n) begin
       assert (!(push && !pop && (fifo_count_q == 4'd8)));
       assert (!(result_snoops && !result_valid));
       assert (!(credit_in_q && link_active && (credit_q == 4'd15) && !(bypass || queue_read)));

@@ -5,6 +5,7 @@
 module sf_steer (
   input  wire             clk,
   input  wire             rst_n,
+  input  wire             reset_port_n,
   input  wire             test_mode,
 
   // Tracker
@@ -356,8 +357,10 @@ module sf_steer (
   // Checks
   // ------------------------------------------------------------------
 
+  // Checks run only with the reset port released too, because after a
+  // start from any state the synchronized reset arrives two cycles late.
   always @(posedge clk) begin
-    if (rst_n && select_valid) begin
+    if (rst_n && reset_port_n && select_valid) begin
       assert (bank_ready[select_bank]);
       assert ((select & (select - 32'd1)) == 32'd0);
     end

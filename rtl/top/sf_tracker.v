@@ -5,6 +5,7 @@
 module sf_tracker (
   input  wire           clk,
   input  wire           rst_n,
+  input  wire           reset_port_n,
   input  wire           test_mode,
 
   // Allocation
@@ -404,8 +405,10 @@ module sf_tracker (
   // Checks
   // ------------------------------------------------------------------
 
+  // Checks run only with the reset port released too, because after a
+  // start from any state the synchronized reset arrives two cycles late.
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_port_n) begin
       assert (!(alloc_valid && (&valid_q)));
       assert (!(s6_valid && late_read_valid));
       assert ((issue_onehot & ~wait_ready) == 32'd0);
