@@ -27,7 +27,8 @@
       "+test=bist",
       "+test=hazards",
       "+test=credits",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=model_cases"
     ]
   },
   "spec": "doc/plan.rst",

@@ -708,7 +708,12 @@ message model an evict waiting in banks off also starts wake, which the
 RTL does not need because it completes an evict without a lookup there.
 
 Each removed fix gives a counterexample, listed below with its length in
-pipeline and message steps. Each is covered by a directed testbench run.
+pipeline and message steps. The testbench run ``test=model_cases`` replays
+all seven at the ports on the full-size design, filling the eight-way set
+so that the same merges and evictions happen, and checks the outcome that
+the fix gives. Each case was seen to fail on a copy of the RTL without its
+fix. The runs named in the table below cover the same findings with
+other sequences.
 
 =============================================== ======= ===================
 Fix removed                                     Steps   Run

@@ -142,6 +142,7 @@ module iapetus_sf_tb;
 
   `include "sf_tb_support.svh"
   `include "sf_tb_runs.svh"
+  `include "sf_tb_cases.svh"
 
   // ----------------------------------------------------------------------
   // Run selection
@@ -160,7 +161,7 @@ module iapetus_sf_tb;
     mesh.board = board;
     $display("run %s seed %0d, clk %0.3f ns, hclk 2.500 ns", test, seed, period_ns);
     if (!(test inside {"workload", "latency", "reset_clk", "reset_hclk", "banks_off", "pwr_lost",
-                       "ahb", "bist", "hazards", "credits", "random"})) begin
+                       "ahb", "bist", "hazards", "credits", "random", "model_cases"})) begin
       board.error($sformatf("unknown run %s", test));
       finish();
     end
@@ -251,6 +252,14 @@ module iapetus_sf_tb;
     wait (ready);
     if (test == "random") begin
       run_random();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (ready);
+    if (test == "model_cases") begin
+      run_model_cases();
       finish();
     end
   end

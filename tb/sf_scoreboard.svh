@@ -69,6 +69,7 @@ class sf_scoreboard;
   longint          snoops;
   longint          group_snoops;
   longint          region_snoops;
+  longint          eviction_cycle = -1;
   longint          lifetime_sum;
   longint          lifetime_count;
   int              unexpected_allowed;
@@ -560,6 +561,7 @@ class sf_scoreboard;
     end
     if (first) begin
       evictions++;
+      eviction_cycle = cycle;
       check_region_order(region);
       if (!exact[s])
         forget_region(region, s);
