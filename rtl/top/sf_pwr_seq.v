@@ -61,7 +61,7 @@ module sf_pwr_seq (
   reg        armed_q;
   reg        pwr_sf_en_q;
   reg        iso_on_q;
-  reg        bank_rst_n_q;
+  reg        bank_reset_q;
   reg        bank_clk_allow_q;
   reg        bank_clk_force_q;
   reg        issue_stop_q;
@@ -196,7 +196,7 @@ module sf_pwr_seq (
       armed_q          <= 1'b0;
       pwr_sf_en_q      <= 1'b1;
       iso_on_q         <= 1'b1;
-      bank_rst_n_q     <= 1'b0;
+      bank_reset_q     <= 1'b1;
       bank_clk_allow_q <= 1'b0;
       bank_clk_force_q <= 1'b0;
       issue_stop_q     <= 1'b1;
@@ -209,7 +209,7 @@ module sf_pwr_seq (
       armed_q          <= armed_next;
       pwr_sf_en_q      <= (state_q != OFF_WAIT) & (state_q != OFF);
       iso_on_q         <= ~powered_next & ~(clearing_next & (count_next >= CLEAR_END));
-      bank_rst_n_q     <= powered_next | (clearing_next & (count_next >= RESET_RELEASE));
+      bank_reset_q     <= ~(powered_next | (clearing_next & (count_next >= RESET_RELEASE)));
       bank_clk_allow_q <= powered_next | clearing_next;
       bank_clk_force_q <= clearing_next | bank_test_busy;
       issue_stop_q     <= (state_next != ON) | test_start | test_busy;
@@ -218,12 +218,13 @@ module sf_pwr_seq (
     end
   end
 
-  // Isolation is released only over banks that are powered, clocked and out of reset
-  // Checks run only with the reset port released too, because after a
-  // start from any state the synchronized reset arrives two cycles late.
+  // Isolation is released only over banks that are powered, clocked and
+  // out of reset. Checks run only with the reset port released too,
+  // because after a start from any state the synchronized reset arrives
+  // two cycles late.
   always @(posedge clk) begin
     if (rst_n && reset_port_n) begin
-      assert (iso_on_q | (pwr_sf_en_q & bank_rst_n_q & bank_clk_allow_q));
+      assert (iso_on_q | (pwr_sf_en_q & ~bank_reset_q & bank_clk_allow_q));
     end
   end
 
@@ -234,7 +235,9 @@ module sf_pwr_seq (
 
   assign pwr_sf_en      = pwr_sf_en_q;
   assign iso_on         = iso_on_q;
-  assign bank_rst_n     = bank_rst_n_q;
+  // The bank reset is held active high, so that a start with every flop
+  // high keeps the partitions in reset until this unit's reset arrives.
+  assign bank_rst_n     = ~bank_reset_q;
   assign bank_clk_allow = bank_clk_allow_q;
   assign bank_clk_force = bank_clk_force_q;
   assign issue_stop     = issue_stop_q;
