@@ -18,8 +18,8 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 # One 50 um lattice a rail. The power lattice is centred on the die and
 # has a row through the middle of the strip: bumps above the partitions
 # are VDD_SF, those above them VDD. The VSS lattice is offset by half a
-# pitch along the rows, so that the strip, whose 36 um holds one row,
-# has ground bumps of its own. A bump feeds the M9 straps of its net under its pad,
+# pitch both ways over the partitions. The strip's 36 um holds a single
+# row, so its VSS bumps sit in that row, half a pitch along from VDD. A bump feeds the M9 straps of its net under its pad,
 # each at three points along the strap.
 set pitch        50.0
 set pad          16.0
@@ -88,7 +88,11 @@ foreach site [lattice $centre_x $strip_y] {
   lassign $site x y
   dict lappend bumps [expr {$y > $banks_top ? $strip_supply : $bank_supply}] $site
 }
-dict set bumps $ground [lattice [expr {$centre_x + $pitch / 2}] $strip_y]
+set ground_sites [lattice [expr {$centre_x + $pitch / 2}] [expr {$strip_y + $pitch / 2}]]
+foreach site [lattice [expr {$centre_x + $pitch / 2}] $strip_y] {
+  if {[lindex $site 1] > $banks_top} { lappend ground_sites $site }
+}
+dict set bumps $ground $ground_sites
 
 # ----------------------------------------------------------------------
 # Feed points
