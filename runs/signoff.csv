@@ -9,7 +9,7 @@ iapetus_sf,exceptions,14
 iapetus_sf,hold_slack_ns,0.008221
 iapetus_sf,max_delays_ns,1.176
 iapetus_sf,period_ns,1.176
-iapetus_sf,power_mw,21.6395
+iapetus_sf,power_mw,140.416
 iapetus_sf,setup_slack_ns,0.092278
 iapetus_sf,synth_cells,21562
 iapetus_sf,timed_endpoints,34931
