@@ -5,7 +5,7 @@
 kind = "block"
 kit  = "asap7"
 
-# Twice the planned 18,000 cells of the top's own logic
+# Ceiling on the top's own synthesized cells, twice the estimate of 18,000
 cells = 36000
 
 # Crossings and asynchronous inputs are bounded by one clk period
@@ -96,3 +96,9 @@ min    = 900
 [[goal]]
 figure = "bench_uncontended_latency_cycles"
 max    = 9
+
+# Outline with the partitions at 53% utilization: 235.49 x 319.68 um at RTL freeze, within 2%
+[[goal]]
+figure = "die_area_um2"
+min    = 73800
+max    = 76800

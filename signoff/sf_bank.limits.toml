@@ -5,7 +5,7 @@
 kind = "block"
 kit  = "asap7"
 
-# Twice the planned 20,000 cells of one bank
+# Ceiling on one bank's synthesized cells, twice the first estimate of 20,000
 cells = 40000
 
 # Functional clock, 850 MHz at SS
@@ -33,3 +33,9 @@ top_layer = "M6"
 [power]
 macro_mw.fakeram_256x128 = 2.5
 macro_mw.fakeram7_256x34 = 0.8
+
+# Outline at 53% utilization: 112.43 x 132.30 um at RTL freeze, within 2%
+[[goal]]
+figure = "die_area_um2"
+min    = 14550
+max    = 15200
