@@ -366,6 +366,27 @@ filter accepts one message per cycle and starts at most one bank access per
 cycle over all banks, with at most one start every two cycles in each bank.
 Interleaved traffic sustains at least 0.9 lookups per cycle.
 
+Bank starts are granted round robin over the 32 tracker entries. A class 0
+request takes the free entry with the lowest number, which is the entry
+number that its snoops carry. An entry is eligible in a cycle when it waits
+for its lookup, no rule of section 3.4 holds it back, and its bank is
+neither clearing its sets nor testing its macros nor started one or three
+edges earlier. In each cycle in which starts are allowed, the filter starts
+the eligible entry with the lowest number above that of the entry started
+last or, if there is none, the eligible entry with the lowest number. After
+a reset of the clk domain the search begins at entry 0. Starts are held
+back for every entry outside ON (section 5), during a memory test, while
+the snoop engine has no room for another result, and for one cycle when a
+completion has been kept from the attribute macros by four starts in a row.
+The bound below is counted in starts, so these holds do not change it.
+
+An entry that stays eligible is therefore started before any other entry
+is started twice, so at most 31 starts pass it. Starts to the other banks
+never make an entry ineligible, and this bound holds under any traffic to
+them. A start by another entry to its own bank makes it ineligible one and
+three edges later, and a start in such a cycle can move the search past it,
+so no bound is given while other entries start accesses in its bank.
+
 4 Registers
 ===========
 
@@ -484,6 +505,15 @@ In OFF_WAIT and OFF, IO_READ, IO_WRITE and EVICT complete with COMP_ACK and
 no snoop, and so do such requests that were waiting for a bank when
 isolation was asserted. A caching request waits in its entry.
 
+An EVICT needs no lookup here and never starts wake. Every cache was flushed
+before OFF and the banks are empty after wake, so a lookup could only find
+the line in Miss and leave it unchanged (section 3.2), which is the outcome
+that the evict gets without one. Waking the banks for it would only cost a
+rail cycle. An evict that waits behind an earlier request to its line
+(section 3.4, rule 1) completes in the same way when that request has
+completed, unless wake has started by then, in which case it waits for the
+banks and is looked up.
+
 5.3 Wake
 --------
 
@@ -505,12 +535,30 @@ domain, which runs steps 1 to 3 itself with ``pwr_sf_en`` high from reset.
 --------------------
 
 If the synchronized ``pwr_good`` falls in ON, STOPPING or WAKE_CLEAR,
-isolation is asserted at once, ``ERR_STATUS.PWR_LOST`` is set and the state
-becomes FAILED. No bank access is started and results in flight are
+isolation is asserted, ``ERR_STATUS.PWR_LOST`` is set and the state becomes
+FAILED. No bank access is started and results in flight are
 discarded. Every class 0 request that has not received its lookup result
 is held without a completion until the clk domain is reset, since the caches
 were not flushed and the filter contents are lost. Requests whose results
 had already returned complete normally. ``pwr_sf_en`` stays high.
+
+The synchronized ``pwr_good`` lags the pin by two clk edges, so the state
+becomes FAILED on the third clk edge that samples ``pwr_good`` low. On that
+edge isolation is asserted, the bank clocks stop and the bank reset is
+asserted. A bank result that the top registered before that edge is used,
+and one registered on that edge or later is discarded.
+
+A loss in STOPPING takes precedence over a caching request accepted on the
+same edge, so ``ERR_STATUS.ABORT`` is not set and the sequence does not
+return to ON. The accesses started before STOPPING whose results had not
+returned are discarded and their requests held. Requests that were waiting
+for a bank are held as well, I/O requests and evicts included, because they
+complete without a lookup only in OFF_WAIT and OFF. Software that polls
+``PWR_STATUS`` after its OFF write reads state 6 instead of 3, with
+``ARMED`` at 0, and finds ``ERR_STATUS.PWR_LOST`` set. In FAILED a write of
+``PWR_CMD.OFF`` gets an error response, and ARM and WAKE are accepted
+without effect. Only a reset of the clk domain leaves FAILED, after which
+the wake steps run as after any reset.
 
 6 Memory test
 =============
@@ -537,7 +585,9 @@ rst_n        The tracker, snoop queue, credits, counters and clk-domain
              registers return to their reset values, and all requests in
              flight are lost. ``req_link_active`` is low and no message is
              accepted or sent. The bank reset and isolation are asserted.
-             After release the wake steps run, the link rises and the
+             The bank reset follows ``rst_n`` from the first clk edge at
+             which it is low, whatever state the block started in. After
+             release the wake steps run, the link rises and the
              credits are returned. AHB accesses to clk-domain registers
              get an error response meanwhile. The hclk domain runs on.
 hresetn      The AHB slave returns to idle with ``ahb_hreadyout`` high. An
@@ -546,14 +596,44 @@ hresetn      The AHB slave returns to idle with ``ahb_hreadyout`` high. An
              configuration and its traffic runs on.
 ============ ===============================================================
 
-Both resets are synchronized inside the block. The hclk domain leaves
-reset two hclk cycles after ``hresetn`` is released. A transfer that starts
-before then is not performed, and it completes without wait states with an
-OKAY response and zero read data. The clk domain leaves reset for the mesh
-channels two clk cycles after ``rst_n`` is released, and for AHB accesses
-within 16 clk cycles after it, because a request that was caught in the
-crossing by the reset must first drain. An access in the first cycle after
-its domain leaves reset is handled normally.
+Both resets are synchronized inside the block. ``hresetn`` is sampled at
+the rising edges of ``hclk``, and a pulse is recognized when it is low at
+one of them. A one-cycle pulse driven from ``hclk`` is therefore the
+shortest that is recognized, and an asynchronous pulse must last two hclk
+periods to be certain of it. The reset reaches the AHB slave two hclk edges
+after the first edge that samples ``hresetn`` low, and the hclk domain
+leaves reset two hclk cycles after ``hresetn`` is released. A transfer that
+starts in between is not performed, and it completes without wait states
+with an OKAY response and zero read data. A transfer that starts in the two
+cycles before the reset reaches the slave is accepted as usual, and it is
+abandoned when the reset arrives, as given in the table above. The clk
+domain leaves reset for the mesh channels two clk cycles after ``rst_n`` is
+released, and for AHB accesses within 16 clk cycles after it, because a
+request that was caught in the crossing by the reset must first drain. An
+access in the first cycle after its domain leaves reset is handled
+normally.
+
+A one-cycle pulse of ``hresetn`` sampled at edge R0 holds the slave in
+reset at edge R2 alone, and the hclk domain leaves reset at edge R3. The
+transfer in the first cycle after the pulse is sampled at edge R1, and its
+outcome is listed below.
+
+============================== ===============================================
+Transfer sampled at R1         Outcome
+============================== ===============================================
+``ID``                         Completes at R2 without wait states, as usual
+Register in the clk domain     One wait state, then OKAY with zero read data
+                               at R3. The access crosses to the clk domain at
+                               R2, so a write takes effect, unless the clk
+                               domain is in reset or an earlier access is
+                               still in the crossing.
+Unmapped address or bad size   ``ahb_hresp`` high with ``ahb_hreadyout`` low
+                               for one cycle, then OKAY at R3
+============================== ===============================================
+
+A transfer sampled at R3 or later is handled normally. If it goes to a
+clk-domain register, it takes wait states until the clk domain has answered
+any access that crossed before the reset.
 
 8 Test mode
 ===========

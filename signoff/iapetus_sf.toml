@@ -86,6 +86,12 @@ reason = "the top's chains are stitched after the first placement, and the RTL t
 # ----------------------------------------------------------------------
 
 [[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_bank0.rst_n", "u_bank1.rst_n", "u_bank2.rst_n", "u_bank3.rst_n"]
+reason = "the reset port asserts the partitions' synchronous reset through one AND gate from its first low edge; the release comes from the sequencer's bank reset register, which the synchronized reset holds, so only the assertion is asynchronous"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
 reason = "the clk-domain reset port, synchronized in the control block and then used synchronously"

@@ -235,9 +235,10 @@ module sf_pwr_seq (
 
   assign pwr_sf_en      = pwr_sf_en_q;
   assign iso_on         = iso_on_q;
-  // The bank reset is held active high, so that a start with every flop
-  // high keeps the partitions in reset until this unit's reset arrives.
-  assign bank_rst_n     = ~bank_reset_q;
+  // The reset port also drives the bank reset directly, so that the
+  // partitions are in reset from the first edge with rst_n low, whatever
+  // state this register starts in. The release stays with the register.
+  assign bank_rst_n     = reset_port_n & ~bank_reset_q;
   assign bank_clk_allow = bank_clk_allow_q;
   assign bank_clk_force = bank_clk_force_q;
   assign issue_stop     = issue_stop_q;
