@@ -703,9 +703,11 @@ snoop engine and completion arbiter serve the oldest entry first. A snoop
 and a completion to one agent on one edge are queued snoop first. When an
 abort and isolation fall on one edge the abort wins. I/O requests on the
 no-snoop path still wait for older requests to their line. The set stays
-busy at edge 8 only after a result that carries an evicted region. In the
-message model an evict waiting in banks off also starts wake, which the
-RTL does not need because it completes an evict without a lookup there.
+busy at edge 8 only after a result that carries an evicted region. Both
+models complete I/O requests and evicts without the banks while they are
+off, as the interface specification (section 5.2) requires, and only a
+caching request starts wake. No evict can wait in banks off in the models,
+since every agent holds nothing once the sequence is armed.
 
 Each removed fix gives a counterexample, listed below with its length in
 pipeline and message steps. The testbench run ``test=model_cases`` replays

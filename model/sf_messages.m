@@ -556,7 +556,7 @@ begin
       power := POWER_ON;
       cover "banks-off aborted" true;
     end;
-    if !FIX_WAKE_ON_LEVEL & !IoKind(q.kind) & power = BANKS_OFF then
+    if !FIX_WAKE_ON_LEVEL & Caching(q.kind) & power = BANKS_OFF then
       wakeRequest := true;
     end;
     if !FIX_IO_WITHOUT_BANKS then
@@ -831,10 +831,10 @@ ruleset e : Entry do
     Retire(e);
   end;
 
-  -- I/O requests need no snoop while every cache is flushed
+  -- I/O requests and evicts need no lookup while every cache is flushed
   rule "io without banks"
     tracker[e].valid & tracker[e].phase = WAITING & power = BANKS_OFF
-    & IoKind(tracker[e].kind) & (FIX_IO_WITHOUT_BANKS | tracker[e].offAccepted)
+    & !Caching(tracker[e].kind) & (FIX_IO_WITHOUT_BANKS | tracker[e].offAccepted)
     & !SameLineOlder(e)
   ==>
   begin
@@ -893,7 +893,7 @@ rule "wake"
   & (( FIX_WAKE_ON_LEVEL
      & exists e : Entry do
          tracker[e].valid & tracker[e].phase = WAITING
-         & !IoKind(tracker[e].kind)
+         & Caching(tracker[e].kind)
        end)
    | (!FIX_WAKE_ON_LEVEL & wakeRequest))
 ==>

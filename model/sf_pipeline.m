@@ -769,10 +769,10 @@ begin
     tracker[pick].stage := 0;
   end;
 
-  -- I/O requests need no snoop while every cache is flushed
+  -- I/O requests and evicts need no lookup while every cache is flushed
   if oldPower = BANKS_OFF then
     for f : Entry do
-      if old[f].valid & old[f].phase = WAITING & IoKind(old[f].kind)
+      if old[f].valid & old[f].phase = WAITING & !Caching(old[f].kind)
          & (FIX_IO_WITHOUT_BANKS | old[f].offAccepted)
          & !exists g : Entry do
               g != f & old[g].valid & old[g].line = old[f].line
@@ -799,7 +799,7 @@ begin
   if oldPower = BANKS_OFF
      & (( FIX_WAKE_ON_LEVEL
         & exists f : Entry do
-            old[f].valid & old[f].phase = WAITING & !IoKind(old[f].kind)
+            old[f].valid & old[f].phase = WAITING & Caching(old[f].kind)
           end)
       | (!FIX_WAKE_ON_LEVEL & wakeRequest)) then
     power := WAKING;
@@ -840,7 +840,7 @@ begin
       power := POWER_ON;
       cover "banks-off aborted" true;
     end;
-    if !FIX_WAKE_ON_LEVEL & !IoKind(k) & oldPower = BANKS_OFF then
+    if !FIX_WAKE_ON_LEVEL & Caching(k) & oldPower = BANKS_OFF then
       wakeRequest := true;
     end;
     if !FIX_IO_WITHOUT_BANKS then
