@@ -49,6 +49,7 @@ FORCE:
 include tools/tools.mk
 include flow/flow.mk
 include scripts/own/own.mk
+include tests/tests.mk
 
 # ----------------------------------------------------------------------
 # Targets
@@ -86,7 +87,7 @@ CI_FUNCTION ?= lock,design,bench,mutants,coverage
 
 # Each level runs in a target of its own, so that under make -k a failure
 # at one level leaves the other reported
-ci: ci-bank-place ci-early ci-function
+ci: ci-bank-place ci-early ci-function tests
 
 ci-early: ci-early-bank ci-early-top
 

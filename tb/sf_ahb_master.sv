@@ -25,6 +25,7 @@ module sf_ahb_master (
 
   longint hcycle = 0;
   int     waits = 0;
+  int     error_waits = 0;
   int     worst_waits = 0;
   int     transfers = 0;
   bit     error_phase = 0;
@@ -66,6 +67,7 @@ module sf_ahb_master (
   task automatic transfer_now(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
                               input bit [2:0] size, output bit [31:0] rdata, output bit fault);
     int count = 0;
+    int errors = 0;
     ahb_hsel = 1;
     ahb_haddr = addr;
     ahb_htrans = NONSEQ;
@@ -79,6 +81,7 @@ module sf_ahb_master (
     ahb_hwrite = 0;
     ahb_hwdata = write ? wdata : 32'd0;
     while (!ahb_hreadyout) begin
+      errors += ahb_hresp;
       @(negedge hclk);
       count++;
     end
@@ -86,6 +89,7 @@ module sf_ahb_master (
     fault = ahb_hresp;
     @(negedge hclk);
     waits = count;
+    error_waits = errors;
     if (waits > worst_waits)
       worst_waits = waits;
     transfers++;

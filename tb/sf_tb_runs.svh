@@ -439,14 +439,104 @@ task automatic run_reset_clk();
     random_traffic(70, 4);
   join_none
   cycles(1500);
+  second_clk_reset();
   traffic_on = 0;
   drain(5000);
   check_counters("reset_clk");
 endtask
 
+// A second clk reset in mid-traffic. From the release on, writes follow
+// each other back to back. Those refused must have started within the
+// hold-off, and the first that is accepted must take effect.
+task automatic second_clk_reset();
+  bit [31:0] data;
+  bit        fault = 1;
+  int        tries = 0;
+  longint    started;
+  sf_request first;
+  check(board.pending() != 0, "no request in flight when rst_n falls again");
+  clk_reset_begin();
+  cycles(10);
+  first = issue(IO_READ, 4, address(201, new_region(), 0));
+  @(negedge hclk);
+  @(negedge clk);
+  rst_n = 1;
+  release_cycle = mesh.cycle;
+  while (fault && tries < 40) begin
+    started = mesh.cycle;
+    ahb.transfer_now(1, REG_PWR_OFF_TIME, 32'h0400 + tries, 3'b010, data, fault);
+    if (fault)
+      check(started < release_cycle + AHB_HOLD_OFF,
+            $sformatf("PWR_OFF_TIME write %0d cycles after the clk reset release got an error response", started - release_cycle));
+    tries++;
+  end
+  reg_expect(REG_PWR_OFF_TIME, 32'h0400 + tries - 1, '1, "first accepted write after the clk reset");
+  $display("reset_clk: first write accepted %0d cycles after the release, after %0d refused",
+           started - release_cycle, tries - 1);
+
+  wait_link(20);
+  wait_done(first, 3000);
+  check(first.sent_cycle == mesh.first_pulse0_cycle, "first request after the second clk reset not sent with the first credit");
+  traffic_on = 1;
+  fork
+    random_traffic(70, 4);
+  join_none
+  cycles(800);
+endtask
+
 // ----------------------------------------------------------------------
 // Reset of the hclk domain alone
 // ----------------------------------------------------------------------
+
+// A one-cycle hresetn pulse sampled at edge R0, and a transfer whose address
+// phase is sampled at edge R1, R2 or R3 ("edge" 1 to 3)
+task automatic pulse_transfer(int edge_after, bit write, bit [11:0] addr, bit [31:0] wdata, bit [2:0] size,
+                              output bit [31:0] rdata, output bit fault);
+  while (ahb.busy)
+    @(negedge hclk);
+  repeat (30) @(negedge hclk);
+  hresetn = 0;
+  @(negedge hclk);
+  hresetn = 1;
+  repeat (edge_after - 1) @(negedge hclk);
+  ahb.transfer_now(write, addr, wdata, size, rdata, fault);
+endtask
+
+// A negative count of wait states is not checked
+task automatic pulse_expect(int edge_after, bit write, bit [11:0] addr, bit [31:0] wdata, bit [2:0] size,
+                            bit [31:0] expected, int waits, int error_waits, string what);
+  bit [31:0] data;
+  bit        fault;
+  pulse_transfer(edge_after, write, addr, wdata, size, data, fault);
+  check(!fault && data == expected && (waits < 0 || ahb.waits == waits) && ahb.error_waits == error_waits,
+        $sformatf("%s at R%0d after a one-cycle hresetn pulse: %s, data %h, %0d wait states, %0d with HRESP high; expected OKAY, %h, %0d and %0d",
+                  what, edge_after, fault ? "ERROR" : "OKAY", data, ahb.waits, ahb.error_waits, expected, waits, error_waits));
+endtask
+
+// The transfer in the first cycle after a one-cycle pulse, the one that
+// starts while the slave is in reset, and the first after the domain
+// leaves reset, which waits for the crossing of the first
+task automatic hresetn_pulse_cases();
+  bit [31:0] data;
+  bit        fault;
+  pulse_expect(1, 0, REG_ID, 32'd0, 3'b010, 32'h5346_0100, 0, 0, "ID read");
+  pulse_expect(1, 0, REG_PWR_OFF_TIME, 32'd0, 3'b010, 32'd0, 1, 0, "PWR_OFF_TIME read");
+  pulse_expect(1, 0, 12'h040, 32'd0, 3'b010, 32'd0, 1, 1, "unmapped read");
+  pulse_expect(1, 1, REG_PWR_OFF_TIME, 32'h0111, 3'b000, 32'd0, 1, 1, "byte write");
+  pulse_expect(2, 0, REG_ID, 32'd0, 3'b010, 32'd0, 0, 0, "ID read");
+  pulse_expect(2, 1, REG_PWR_OFF_TIME, 32'h0222, 3'b010, 32'd0, 0, 0, "PWR_OFF_TIME write");
+  reg_expect(REG_PWR_OFF_TIME, 32'h0777, '1, "PWR_OFF_TIME after a write sampled at R2");
+  pulse_expect(3, 0, REG_PWR_OFF_TIME, 32'd0, 3'b010, 32'h0777, -1, 0, "PWR_OFF_TIME read");
+
+  // The write sampled at R1 crosses and takes effect, and the read that
+  // follows at once waits for that crossing to close
+  pulse_expect(1, 1, REG_PWR_OFF_TIME, 32'h0333, 3'b010, 32'd0, 1, 0, "PWR_OFF_TIME write");
+  ahb.transfer_now(0, REG_PWR_OFF_TIME, 32'd0, 3'b010, data, fault);
+  check(!fault && data == 32'h0333, $sformatf("PWR_OFF_TIME read at R4 after a write at R1 gives %h%s",
+                                              data, fault ? " with an error" : ""));
+  $display("reset_hclk: read at R4 after a write at R1 took %0d wait states", ahb.waits);
+  reg_write(REG_PWR_OFF_TIME, 32'h0777);
+endtask
 
 task automatic run_reset_hclk();
   bit [31:0] data;
@@ -496,6 +586,9 @@ task automatic run_reset_hclk();
   $display("reset_hclk: PWR_OFF_TIME reads %h after the abandoned write", data);
   reg_expect(REG_CTRL, 32'd1, '1, "CTRL kept through the hclk reset");
   reg_expect(REG_ID, 32'h5346_0100, '1, "ID after the hclk reset");
+  if (data != 32'h0777)
+    reg_write(REG_PWR_OFF_TIME, 32'h0777);
+  hresetn_pulse_cases();
 
   cycles(800);
   check(mesh.link_fall_cycle == falls, "the link fell during the hclk reset");
@@ -705,10 +798,209 @@ endtask
 // Loss of the rail with the banks on
 // ----------------------------------------------------------------------
 
+// Software restores the rail and resets the node
+task automatic restore_after_loss();
+  regulator.fault = 0;
+  while (!pwr_good && pwr_sf_en)
+    @(posedge clk);
+  clk_reset_begin();
+  cycles(10);
+  @(negedge clk);
+  rst_n = 1;
+  release_cycle = mesh.cycle;
+  wait_link(20);
+  wait_ahb_ready();
+  wait_power(PWR_ON, 3000);
+endtask
+
+// A read for ownership of a line that agents 2 and 3 share is sent alone
+// to the bank, and pwr_good falls "offset" cycles after it is accepted.
+// LOOKUPS tells whether its access started. Outcome: 0 no access started,
+// 1 access in flight and its result discarded, 2 result used.
+task automatic inflight_loss_trial(int bank, int offset, output int outcome);
+  bit [43:0] line = address(640 + bank, new_region(), 5);
+  bit [31:0] lookups_before, lookups_after;
+  bit        started;
+  longint    base;
+  longint    fall;
+  sf_request r;
+  serial(RD_SHARED, 2, line);
+  serial(RD_SHARED, 3, line);
+  cycles(10);
+  reg_read(REG_LOOKUPS, lookups_before);
+
+  // The read leaves the mesh stop on the edge after "base" and is accepted
+  // on edge 0, one later. pwr_good falls in the middle of the cycle after
+  // edge "offset".
+  mesh.hold_requests = 1;
+  r = issue(RD_UNIQUE, 1, line);
+  @(negedge clk);
+  base = mesh.cycle + 8;
+  fall = base + 2 + offset;
+  while (mesh.cycle <= base || mesh.cycle <= fall) begin
+    if (mesh.cycle == base)
+      mesh.hold_requests = 0;
+    if (mesh.cycle == fall) begin
+      regulator.fault = 1;
+      board.failure_cycle = mesh.cycle + 1;
+    end
+    @(negedge clk);
+  end
+  cycles(200);
+  check(r.accept_cycle == base + 2, $sformatf("bank %0d offset %0d: read accepted on edge %0d, not 0",
+                                              bank, offset, r.accept_cycle - base - 2));
+
+  reg_read(REG_LOOKUPS, lookups_after);
+  reg_expect(REG_PWR_STATUS, {27'd0, 2'b00, PWR_FAILED}, 32'h1F, $sformatf("bank %0d offset %0d: state after the loss", bank, offset));
+  reg_expect(REG_ERR_STATUS, 32'd1, 32'd1, $sformatf("bank %0d offset %0d: PWR_LOST after the loss", bank, offset));
+  started = lookups_after - lookups_before == 1;
+  check(lookups_after - lookups_before <= 1, $sformatf("bank %0d offset %0d: %0d lookups for one request",
+                                                       bank, offset, lookups_after - lookups_before));
+  if (r.evaluated) begin
+    outcome = 2;
+    check(started && r.completed, $sformatf("bank %0d offset %0d: %s snooped but %s", bank, offset, r.name(),
+                                            started ? "never completed" : "LOOKUPS did not count it"));
+  end else begin
+    outcome = started ? 1 : 0;
+    check(!r.completed, $sformatf("bank %0d offset %0d: %s completed without its snoops", bank, offset, r.name()));
+  end
+  restore_after_loss();
+endtask
+
+// Each bank in turn loses the rail with its result in flight. The loss
+// takes effect on edge offset + 3, and the result is registered on edge 7,
+// so it is used only for offsets from 5 on. The pipeline is the same in
+// every bank, so each offset must also give the same outcome in all four.
+task automatic inflight_loss_sweep();
+  int outcome [4][12];
+  int discarded;
+  for (int bank = 0; bank < 4; bank++) begin
+    discarded = 0;
+    for (int i = 0; i < 12; i++) begin
+      int offset = i - 5;
+      inflight_loss_trial(bank, offset, outcome[bank][i]);
+      if (outcome[bank][i] == 1)
+        discarded++;
+      check((outcome[bank][i] == 2) == (offset >= 5),
+            $sformatf("bank %0d: loss %0d cycles after acceptance %s the result", bank, offset,
+                      outcome[bank][i] == 2 ? "used" : "discarded"));
+      if (bank != 0)
+        check(outcome[bank][i] == outcome[0][i],
+              $sformatf("loss %0d cycles after acceptance: outcome %0d in bank %0d, %0d in bank 0",
+                        offset, outcome[bank][i], bank, outcome[0][i]));
+      if (i != 0)
+        check(outcome[bank][i] >= outcome[bank][i - 1],
+              $sformatf("bank %0d: outcome %0d for a loss %0d cycles after acceptance, %0d one cycle earlier",
+                        bank, outcome[bank][i], offset, outcome[bank][i - 1]));
+    end
+    check(discarded != 0, $sformatf("bank %0d: no loss found a result in flight", bank));
+    $display("pwr_lost bank %0d: %0d losses with the result in flight, outcome by offset -5 to 6: %p",
+             bank, discarded, outcome[bank]);
+  end
+endtask
+
+// OFF is written while armed, an I/O read arrives every other cycle, and
+// pwr_good falls "offset" cycles after the write starts. Outcome: 0 lost
+// before OFF arrived, 1 lost in STOPPING, 2 lost after isolation.
+task automatic stopping_loss_trial(int offset, output int outcome, output int waited);
+  bit [31:0] lookups;
+  bit        refused;
+  bit        written = 0;
+  int        falls = enable_falls;
+  int        held = 0;
+  longint    lost;
+  sf_request stream [$];
+  reg_write(REG_PWR_CMD, 32'd1);
+  wait_armed(2000);
+  fork
+    begin
+      ahb.write(REG_PWR_CMD, 32'd2, refused);
+      written = 1;
+    end
+  join_none
+  for (int i = 0; i < offset + 16; i++) begin
+    if (i == offset) begin
+      regulator.fault = 1;
+      lost = mesh.cycle;
+    end
+    if (i % 2 == 0)
+      stream.push_back(issue(IO_READ, i % 8, address(700 + i, new_region(), 0)));
+    cycles(1);
+  end
+  while (!written)
+    @(posedge clk);
+  cycles(200);
+
+  // Only a fall in OFF_WAIT is the expected end of the rail, and then the
+  // I/O reads accepted after it complete without a lookup
+  outcome = refused ? 0 : enable_falls == falls ? 1 : 2;
+  check(enable_falls <= falls + 1, "pwr_sf_en fell twice");
+  waited = 0;
+  foreach (stream[i]) begin
+    if (stream[i].accepted && !stream[i].completed)
+      held++;
+    if (stream[i].accepted && !stream[i].completed && stream[i].accept_cycle <= lost)
+      waited++;
+    if (outcome != 2)
+      check(!stream[i].completed || stream[i].accept_cycle <= lost,
+            $sformatf("STOPPING sweep offset %0d: %s completed although it was accepted after the rail was lost",
+                      offset, stream[i].name()));
+  end
+
+  // Every lookup but those whose results were discarded has its outputs
+  reg_read(REG_LOOKUPS, lookups);
+  check(lookups >= 32'(board.lookups) && lookups <= 32'(board.lookups + held),
+        $sformatf("STOPPING sweep offset %0d: LOOKUPS %0d, with %0d requests looked up and %0d held",
+                  offset, lookups, board.lookups, held));
+  if (outcome == 2) begin
+    reg_expect(REG_ERR_STATUS, 32'd0, 32'h7, $sformatf("STOPPING sweep offset %0d: error bits after a loss in OFF_WAIT", offset));
+    check(held == 0, $sformatf("STOPPING sweep offset %0d: %0d I/O reads held after a loss in OFF_WAIT", offset, held));
+  end else begin
+    reg_expect(REG_PWR_STATUS, {27'd0, 2'b00, PWR_FAILED}, 32'h1F, $sformatf("STOPPING sweep offset %0d: state after the loss", offset));
+    reg_expect(REG_ERR_STATUS, 32'd1, 32'h7, $sformatf("STOPPING sweep offset %0d: error bits after the loss", offset));
+    check(pwr_sf_en, $sformatf("STOPPING sweep offset %0d: pwr_sf_en fell after the loss", offset));
+  end
+
+  // In FAILED, OFF is refused and ARM and WAKE change nothing
+  if (outcome == 1) begin
+    reg_expect_error(1, REG_PWR_CMD, 32'd2, 3'b010, "OFF in FAILED");
+    reg_write(REG_PWR_CMD, 32'd1);
+    reg_write(REG_PWR_CMD, 32'd4);
+    cycles(20);
+    reg_expect(REG_PWR_STATUS, {27'd0, 2'b00, PWR_FAILED}, 32'h1F, "state after ARM and WAKE in FAILED");
+    check(pwr_sf_en, "pwr_sf_en fell after ARM and WAKE in FAILED");
+  end
+  $display("STOPPING sweep offset %2d: %s, %0d of %0d I/O reads held, %0d of them accepted before the loss", offset,
+           outcome == 0 ? "lost before OFF arrived" : outcome == 1 ? "lost in STOPPING" : "lost after isolation",
+           held, stream.size(), waited);
+  restore_after_loss();
+endtask
+
+// The loss is swept across the arrival of OFF, so that some trial loses
+// the rail in STOPPING, with I/O reads waiting for a bank
+task automatic stopping_loss_sweep();
+  int outcome;
+  int waited;
+  int stopping = 0;
+  int stopping_waited = 0;
+  int last = 0;
+  for (int offset = 0; offset < 16; offset++) begin
+    stopping_loss_trial(offset, outcome, waited);
+    check(outcome >= last, $sformatf("STOPPING sweep offset %0d: outcome %0d after %0d", offset, outcome, last));
+    last = outcome;
+    if (outcome == 1) begin
+      stopping++;
+      stopping_waited += waited;
+    end
+  end
+  check(stopping != 0, "no loss of the rail landed in STOPPING");
+  check(stopping_waited != 0, "no I/O read accepted before a loss in STOPPING was held");
+endtask
+
 task automatic run_pwr_lost();
   sf_request had_result [$];
   longint    failed;
-  watchdog_cycles = 30000;
+  watchdog_cycles = 90000;
   agents.delay_low = 8;
   agents.delay_high = 40;
   start();
@@ -761,6 +1053,8 @@ task automatic run_pwr_lost();
   end
   wait_power(PWR_ON, 3000);
   reg_expect(REG_ERR_STATUS, 32'd0, 32'h7, "ERR_STATUS after the reset");
+  inflight_loss_sweep();
+  stopping_loss_sweep();
   make_pool(4, 3, 4, 500);
   traffic_on = 1;
   fork
@@ -1180,6 +1474,102 @@ task automatic burst_trial(int bank, int gap);
   drain(2000);
 endtask
 
+// Round robin at its bound. After a clk reset the search begins at entry 0,
+// and 32 reads accepted while the banks clear their sets take entries 0 to
+// 31. Entries 0 to 30 alternate between two other banks, so each is
+// eligible when its turn comes, and entry 31 alone goes to "bank". I/O
+// reads to the other three banks refill every entry as it is freed. Entry
+// 31 must start after exactly 31 starts, one by each other entry, and the
+// first outputs follow the starts in order.
+task automatic round_robin_trial(int bank);
+  sf_request waiting [32];
+  sf_request refill [$];
+  sf_request order [$];
+  int        passed;
+  clk_reset_begin();
+  cycles(10);
+  @(negedge clk);
+  rst_n = 1;
+  release_cycle = mesh.cycle;
+  for (int e = 0; e < 31; e++)
+    waiting[e] = issue(RD_SHARED, e, address(4 * (100 + e) + (bank + 1 + e % 2) % 4, new_region(), 0));
+  waiting[31] = issue(RD_SHARED, 31, address(4 * 140 + bank, new_region(), 0));
+  for (int i = 0; i < 48; i++)
+    refill.push_back(issue(IO_READ, i % 8, address(4 * (150 + i) + (bank + 1 + i % 3) % 4, new_region(), i % 16)));
+  wait_link(20);
+  wait_ahb_ready();
+  wait_power(PWR_ON, 3000);
+  foreach (waiting[e])
+    wait_done(waiting[e], 2000);
+  drain(3000);
+
+  // Lookups in the order of their first outputs, one per cycle
+  foreach (waiting[e])
+    order.push_back(waiting[e]);
+  foreach (refill[i])
+    order.push_back(refill[i]);
+  order.sort(r) with (r.first_cycle >= 0 ? r.first_cycle : r.done_cycle);
+  passed = 0;
+  while (passed < order.size() && order[passed] != waiting[31])
+    passed++;
+  foreach (waiting[e])
+    check(waiting[e].accept_cycle < order[0].done_cycle - 8,
+          $sformatf("round robin: entry %0d accepted at cycle %0d, after the first start", e, waiting[e].accept_cycle));
+  check(passed == 31, $sformatf("round robin: entry 31 in bank %0d started after %0d starts, not 31", bank, passed));
+  for (int i = 0; i < 31 && i < passed; i++)
+    check(order[i] == waiting[i], $sformatf("round robin: start %0d of the sweep is %s, not entry %0d", i, order[i].name(), i));
+  $display("hazards: round robin, entry 31 in bank %0d started after %0d starts, outputs at cycles %0d to %0d",
+           bank, passed, order[0].done_cycle, waiting[31].done_cycle);
+endtask
+
+// Round robin with a start in the waiting entry's own bank. Entry 15 and
+// entry 16 both go to "bank", and the others alternate between two other
+// banks. Entry 16 cannot start on the edge after entry 15, and the search
+// must wait at it, so that it starts once its bank allows, with exactly one
+// start in between and no entry started twice before it.
+task automatic round_robin_own_bank_trial(int bank);
+  sf_request waiting [32];
+  sf_request refill [$];
+  sf_request order [$];
+  int        passed;
+  int        after_own;
+  clk_reset_begin();
+  cycles(10);
+  @(negedge clk);
+  rst_n = 1;
+  release_cycle = mesh.cycle;
+  for (int e = 0; e < 32; e++)
+    waiting[e] = issue(RD_SHARED, e, address(4 * (100 + e) + (e == 15 || e == 16 ? bank : (bank + 1 + e % 2) % 4),
+                                             new_region(), 0));
+  for (int i = 0; i < 48; i++)
+    refill.push_back(issue(IO_READ, i % 8, address(4 * (150 + i) + (bank + 1 + i % 3) % 4, new_region(), i % 16)));
+  wait_link(20);
+  wait_ahb_ready();
+  wait_power(PWR_ON, 3000);
+  foreach (waiting[e])
+    wait_done(waiting[e], 3000);
+  drain(3000);
+
+  foreach (waiting[e])
+    order.push_back(waiting[e]);
+  foreach (refill[i])
+    order.push_back(refill[i]);
+  order.sort(r) with (r.first_cycle >= 0 ? r.first_cycle : r.done_cycle);
+  passed = 0;
+  while (passed < order.size() && order[passed] != waiting[16])
+    passed++;
+  after_own = 0;
+  while (after_own < passed && order[passed - 1 - after_own] != waiting[15])
+    after_own++;
+  check(passed <= 31, $sformatf("round robin: entry 16 in bank %0d started after %0d starts, over the bound of 31", bank, passed));
+  for (int i = 0; i < passed; i++)
+    check(order[i].opcode == RD_SHARED,
+          $sformatf("round robin: %s refilled an entry and started before entry 16 in bank %0d, which waited", order[i].name(), bank));
+  check(after_own == 1, $sformatf("round robin: %0d starts between entry 15 and entry 16 in bank %0d, expected 1", after_own, bank));
+  $display("hazards: round robin, entry 16 in bank %0d started after %0d starts, %0d of them after entry 15 in its bank, outputs of entries 15 and 16 at cycles %0d and %0d",
+           bank, passed, after_own, waiting[15].done_cycle, waiting[16].done_cycle);
+endtask
+
 task automatic run_hazards();
   watchdog_cycles = 60000;
   agents.delay_low = 2;
@@ -1197,6 +1587,11 @@ task automatic run_hazards();
   burst_trial(3, 2);
   burst_trial(-1, 0);
   check_counters("hazards");
+  for (int bank = 0; bank < 4; bank++)
+    round_robin_trial(bank);
+  for (int bank = 0; bank < 4; bank++)
+    round_robin_own_bank_trial(bank);
+  check_counters("hazards after the round robin trials");
 endtask
 
 // ----------------------------------------------------------------------
