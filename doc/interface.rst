@@ -372,20 +372,23 @@ number that its snoops carry. An entry is eligible in a cycle when it waits
 for its lookup, no rule of section 3.4 holds it back, and its bank is
 neither clearing its sets nor testing its macros nor started one or three
 edges earlier. In each cycle in which starts are allowed, the filter starts
-the eligible entry with the lowest number above that of the entry started
-last or, if there is none, the eligible entry with the lowest number. After
-a reset of the clk domain the search begins at entry 0. Starts are held
+the eligible entry with the lowest number at or above the search start or,
+if there is none, the eligible entry with the lowest number. The search
+start moves to the entry above the one started. A start never moves the
+search past a waiting entry that is held back only by its own bank, so
+the search start stops at the first such entry that the start passed in
+search order. After a reset of the clk domain the search begins at entry 0. Starts are held
 back for every entry outside ON (section 5), during a memory test, while
 the snoop engine has no room for another result, and for one cycle when a
 completion has been kept from the attribute macros by four starts in a row.
 The bound below is counted in starts, so these holds do not change it.
 
-An entry that stays eligible is therefore started before any other entry
-is started twice, so at most 31 starts pass it. Starts to the other banks
-never make an entry ineligible, and this bound holds under any traffic to
-them. A start by another entry to its own bank makes it ineligible one and
-three edges later, and a start in such a cycle can move the search past it,
-so no bound is given while other entries start accesses in its bank.
+An entry that waits for its lookup with no rule of section 3.4 holding it
+back is therefore started before any other entry is started twice, so at
+most 31 starts pass it. The bound holds under any traffic, to its own bank
+or to the others, because a start in its own bank makes it ineligible for
+no more than the one and three edges after that start, and the search
+waits at it meanwhile.
 
 4 Registers
 ===========

@@ -255,12 +255,32 @@ module sf_steer (
     end
   end
 
-  // The round-robin pointer is kept as the mask of entries above the last one
+  // An entry that waits and is held back only by its own bank's spacing
+  // stops the pointer, so that starts in its bank can't pass it for ever
+  reg  [31:0] held;
+  wire [31:0] below_select;
+  wire [31:0] passed_upper;
+  wire [31:0] passed_lower;
+  wire [31:0] park;
+
+  always @(*) begin
+    for (k = 0; k < 32; k = k + 1) begin
+      held[k] = wait_ready[k] & ~busy[k] & ~eligible[k];
+    end
+  end
+
+  assign below_select = ~(select | above32(select));
+  assign passed_upper = held & upper_mask_q & ((|upper) ? below_select : {32{1'b1}});
+  assign passed_lower = (|upper) ? 32'd0 : (held & ~upper_mask_q & below_select);
+  assign park         = (|passed_upper) ? lowest32(passed_upper) : lowest32(passed_lower);
+
+  // The round-robin pointer is kept as the mask of entries at which the
+  // next search starts
   always @(posedge clk_steer) begin
     if (!rst_n) begin
       upper_mask_q <= {32{1'b1}};
     end else if (select_valid) begin
-      upper_mask_q <= above32(select);
+      upper_mask_q <= (|park) ? (park | above32(park)) : above32(select);
     end
   end
 
