@@ -38,10 +38,11 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch $m8_pitch -of
   -number_of_straps $bank_straps -nets [list $partition_supply VSS]
 
 # The strip draws the top's whole current from one row of bumps, so its
-# M8 straps are wider and twice as dense as over the partitions.
-set strip_pitch [expr {$m8_pitch / 2}]
+# M8 straps are wider and denser than over the partitions. M8 wider than
+# 1 um needs 1 um to its neighbour over long runs, which sets the pitch.
+set strip_pitch 6.0
 set strip_straps [expr {int(($core_y1 - $core_y0 - $strip_bottom) / $strip_pitch)}]
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 0.5 -pitch $strip_pitch -offset [expr {$strip_bottom + 0.5}] \
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch $strip_pitch -offset [expr {$strip_bottom + 0.5}] \
   -number_of_straps $strip_straps -nets {VDD VSS}
 
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 12.0 -offset 2.0 \
