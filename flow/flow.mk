@@ -4,8 +4,10 @@
 
 OPENROAD ?= openroad
 
+# A block's ECO file is an input of the ECO stage alone, so that an edit
+# there redoes only the ECO and the finish.
 BANK_LAYOUT_DIR := $(BUILD_DIR)/sf_bank
-BANK_FLOW       := flow/common/setup.tcl flow/common/scan.tcl $(wildcard flow/sf_bank/*.tcl)
+BANK_FLOW       := flow/common/setup.tcl flow/common/scan.tcl $(filter-out %/eco.tcl,$(wildcard flow/sf_bank/*.tcl))
 BANK_FLOW_SDC   := constraints/sf_bank_func.sdc constraints/sf_bank_boundary.sdc
 
 # Each stage reads the one before from the stage's database
@@ -31,6 +33,9 @@ $(BANK_LAYOUT_DIR)/3_cts.odb: $(STAMP_DIR)/sf_bank_cts.sha256
 $(BANK_LAYOUT_DIR)/4_route.odb: $(STAMP_DIR)/sf_bank_route.sha256
 	$(call bank_stage,route)
 
+$(BANK_LAYOUT_DIR)/4_eco.odb: $(STAMP_DIR)/sf_bank_eco.sha256
+	$(call bank_stage,eco)
+
 $(BANK_LAYOUT_DIR)/5_final.odb: $(STAMP_DIR)/sf_bank_finish.sha256
 	$(call bank_stage,finish)
 
@@ -38,7 +43,8 @@ $(STAMP_DIR)/sf_bank_floorplan.sha256: $(BANK_NETLIST) $(BANK_FLOW) $(BANK_FLOW_
 $(STAMP_DIR)/sf_bank_place.sha256:     $(BANK_LAYOUT_DIR)/1_floorplan.odb $(BANK_FLOW) $(BANK_FLOW_SDC) flow/common/place.tcl flow/common/check_place.tcl
 $(STAMP_DIR)/sf_bank_cts.sha256:       $(BANK_LAYOUT_DIR)/2_place.odb $(BANK_FLOW) $(BANK_FLOW_SDC) flow/common/cts.tcl flow/common/sram_clock.tcl
 $(STAMP_DIR)/sf_bank_route.sha256:     $(BANK_LAYOUT_DIR)/3_cts.odb $(BANK_FLOW) $(BANK_FLOW_SDC) flow/common/route.tcl
-$(STAMP_DIR)/sf_bank_finish.sha256:    $(BANK_LAYOUT_DIR)/4_route.odb $(BANK_FLOW) $(BANK_FLOW_SDC) flow/common/finish.tcl
+$(STAMP_DIR)/sf_bank_eco.sha256:       $(BANK_LAYOUT_DIR)/4_route.odb $(BANK_FLOW) $(BANK_FLOW_SDC) flow/common/eco.tcl flow/sf_bank/eco.tcl
+$(STAMP_DIR)/sf_bank_finish.sha256:    $(BANK_LAYOUT_DIR)/4_eco.odb $(BANK_FLOW) $(BANK_FLOW_SDC) flow/common/finish.tcl
 
 # The DEF of the placement, held to the floorplan and scan rules
 $(BANK_LAYOUT_DIR)/floorplan.pass: $(BANK_LAYOUT_DIR)/2_place.odb scripts/check_floorplan.tcl
@@ -118,28 +124,41 @@ gds-bank: $(BANK_GDS)
 # ----------------------------------------------------------------------
 
 TOP_LAYOUT_DIR := $(BUILD_DIR)/iapetus_sf
-TOP_FLOW       := flow/common/setup.tcl flow/common/scan.tcl $(wildcard flow/iapetus_sf/*.tcl)
+TOP_FLOW       := flow/common/setup.tcl flow/common/scan.tcl $(filter-out %/eco.tcl,$(wildcard flow/iapetus_sf/*.tcl))
 TOP_FLOW_SDC   := constraints/iapetus_sf_func.sdc constraints/iapetus_sf_boundary.sdc
 TOP_GDS        := $(TOP_LAYOUT_DIR)/iapetus_sf.gds
+
+# Every stage of the top reads the partition's abstract and timing views
+TOP_INPUTS     := $(TOP_FLOW) $(TOP_FLOW_SDC) $(BANK_LEF) $(BANK_LIBS)
 
 top_stage = env BLOCK=iapetus_sf BUILD_DIR=$(TOP_LAYOUT_DIR) NETLIST=$(TOP_NETLIST) BANK_VIEWS_DIR=$(BANK_VIEWS_DIR) \
               $(call layout,flow/common/$(1).tcl,$(TOP_LAYOUT_DIR)/$(1).log)
 
-$(TOP_LAYOUT_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_FLOW) $(TOP_FLOW_SDC) $(BANK_LEF) $(BANK_LIBS) flow/common/floorplan.tcl
+$(TOP_LAYOUT_DIR)/1_floorplan.odb: $(STAMP_DIR)/iapetus_sf_floorplan.sha256
 	mkdir -p $(@D)
 	$(call top_stage,floorplan)
 
-$(TOP_LAYOUT_DIR)/2_place.odb: $(TOP_LAYOUT_DIR)/1_floorplan.odb flow/common/place.tcl
+$(TOP_LAYOUT_DIR)/2_place.odb: $(STAMP_DIR)/iapetus_sf_place.sha256
 	$(call top_stage,place)
 
-$(TOP_LAYOUT_DIR)/3_cts.odb: $(TOP_LAYOUT_DIR)/2_place.odb flow/common/cts.tcl flow/common/sram_clock.tcl
+$(TOP_LAYOUT_DIR)/3_cts.odb: $(STAMP_DIR)/iapetus_sf_cts.sha256
 	$(call top_stage,cts)
 
-$(TOP_LAYOUT_DIR)/4_route.odb: $(TOP_LAYOUT_DIR)/3_cts.odb flow/common/route.tcl
+$(TOP_LAYOUT_DIR)/4_route.odb: $(STAMP_DIR)/iapetus_sf_route.sha256
 	$(call top_stage,route)
 
-$(TOP_LAYOUT_DIR)/5_final.odb: $(TOP_LAYOUT_DIR)/4_route.odb flow/common/finish.tcl
+$(TOP_LAYOUT_DIR)/4_eco.odb: $(STAMP_DIR)/iapetus_sf_eco.sha256
+	$(call top_stage,eco)
+
+$(TOP_LAYOUT_DIR)/5_final.odb: $(STAMP_DIR)/iapetus_sf_finish.sha256
 	$(call top_stage,finish)
+
+$(STAMP_DIR)/iapetus_sf_floorplan.sha256: $(TOP_NETLIST) $(TOP_INPUTS) flow/common/floorplan.tcl
+$(STAMP_DIR)/iapetus_sf_place.sha256:     $(TOP_LAYOUT_DIR)/1_floorplan.odb $(TOP_INPUTS) flow/common/place.tcl flow/common/check_place.tcl
+$(STAMP_DIR)/iapetus_sf_cts.sha256:       $(TOP_LAYOUT_DIR)/2_place.odb $(TOP_INPUTS) flow/common/cts.tcl flow/common/sram_clock.tcl
+$(STAMP_DIR)/iapetus_sf_route.sha256:     $(TOP_LAYOUT_DIR)/3_cts.odb $(TOP_INPUTS) flow/common/route.tcl
+$(STAMP_DIR)/iapetus_sf_eco.sha256:       $(TOP_LAYOUT_DIR)/4_route.odb $(TOP_INPUTS) flow/common/eco.tcl flow/iapetus_sf/eco.tcl
+$(STAMP_DIR)/iapetus_sf_finish.sha256:    $(TOP_LAYOUT_DIR)/4_eco.odb $(TOP_INPUTS) flow/common/finish.tcl
 
 # The partitions go in as instances of their own GDS.
 $(TOP_GDS): $(TOP_LAYOUT_DIR)/5_final.odb $(BANK_GDS) scripts/stream_gds.py

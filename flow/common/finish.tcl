@@ -4,7 +4,7 @@
 
 source flow/common/setup.tcl
 set ::clock_tree_built 1
-load_stage 4_route
+load_stage 4_eco
 set_propagated_clock [all_clocks]
 
 filler_placement $fill_cells

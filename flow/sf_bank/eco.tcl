@@ -1,0 +1,8 @@
+# ----------------------------------------------------------------------
+# eco.tcl  Bank partition ECO margins and edits
+# ----------------------------------------------------------------------
+
+# The last repair aims at the margins of the earlier stages. Hold keeps
+# the 10 ps that flat timing at the top takes off the bank.
+set eco_setup_margin $setup_margin
+set eco_hold_margin  $hold_margin
