@@ -29,6 +29,12 @@ free_test_inputs
 buffer_ports -buffer_cell $port_buffer
 global_connect
 
+# The latency that the tree will give, where the design models it
+set ideal_clock flow/$design/ideal_clock.tcl
+if {[file exists $ideal_clock]} {
+  source $ideal_clock
+}
+
 global_placement -timing_driven -skip_initial_place -density $place_density
 
 # Cells that the design places by script
@@ -39,6 +45,13 @@ if {[file exists flow/$design/place.tcl]} {
 estimate_parasitics -placement
 repair_design
 read_constraints
+
+# Setup repair against the modelled tree, so that the placement's slack
+# stands for the slack behind the tree
+if {[file exists $ideal_clock]} {
+  source $ideal_clock
+  repair_timing -setup -setup_margin $setup_margin
+}
 detailed_placement
 check_stage
 source flow/common/check_place.tcl

@@ -66,6 +66,14 @@ set scan_chains        {{scan_in[0] scan_out[0] clk} {scan_in[1] scan_out[1] clk
 set place_density      0.55
 set port_buffer        BUFx4_ASAP7_75t_R
 
+# Clock arrival of the built tree at the slow corner, for timing before
+# it exists: at the registers, and at the bank root gates, which stand at
+# the clock entry. A unit clock gate runs ahead of its registers by its
+# own delay and one level of leaf buffers. Read off the routed tree.
+set tree_register_latency  365
+set tree_root_gate_latency  40
+set tree_unit_gate_advance  70
+
 # ----------------------------------------------------------------------
 # Clock tree and routing
 # ----------------------------------------------------------------------
@@ -75,6 +83,15 @@ set clock_root_buffer  BUFx12f_ASAP7_75t_R
 set sram_clock_buffer  BUFx12f_ASAP7_75t_R
 set sram_clock_pins    {wclk rclk}
 set clock_wire_layer   M5
+
+# Banks are evened out at their clock pins to within a step, about half
+# the delay of the smallest buffer. Global routes time the top's clock
+# stages about 6% slower than extraction of the routed top, and the
+# partition's insertion delay, which comes from extraction, is scaled by
+# as much before the top's registers are set against it.
+set boundary_clock_step      12
+set boundary_insertion_scale 1.06
+set boundary_delay_cells     {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
 
 set hold_margin        10
 set setup_margin       0
