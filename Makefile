@@ -155,6 +155,10 @@ ci-flow-cases: $(addprefix $(CASES_DIR)/,$(addsuffix .fails,$(FLOW_CASES))) equi
 
 SIGNOFF_DIR := $(BUILD_DIR)/signoff
 
+# --record writes the figures of the run into runs/signoff.csv, and
+# --release holds both levels to the release bars
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff signoff-bank signoff-top doc-images
 
 # Every level from its sources to GDS, then the sign-off command at each
@@ -163,10 +167,10 @@ signoff: signoff-bank signoff-top
 	$(MAKE) own-checks
 
 signoff-bank: layout-bank views-bank gds-bank check-floorplan-bank
-	$(SIGNOFF) run -j $(TOOL_THREADS) signoff/sf_bank.toml --out $(SIGNOFF_DIR)/sf_bank
+	$(SIGNOFF) run -j $(TOOL_THREADS) signoff/sf_bank.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/sf_bank
 
 signoff-top: signoff-bank layout-top gds-top check-clamps-top bumps-top
-	$(SIGNOFF) run -j $(TOOL_THREADS) signoff/iapetus_sf.toml --out $(SIGNOFF_DIR)/iapetus_sf
+	$(SIGNOFF) run -j $(TOOL_THREADS) signoff/iapetus_sf.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/iapetus_sf
 
 # Small copies of the layout pictures for the documents, made from the
 # pictures of the last layout of each level
