@@ -50,6 +50,7 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/own/own.mk
 include tests/tests.mk
+include flow/handoff.mk
 
 # ----------------------------------------------------------------------
 # Targets

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# write_views.tcl  Abstract and timing views of a hardened partition
+# write_views.tcl  Abstract and timing views of a hardened level
 # ----------------------------------------------------------------------
 
 # One session writes one view: VIEW is lef, or the corner of a Liberty
@@ -23,8 +23,9 @@ read_db $build_dir/5_final.odb
 # Abstract
 # ----------------------------------------------------------------------
 
-# Every layer that the partition routes on is blocked over its whole
-# outline, so the top crosses it on M7 only.
+# Every layer that the level uses is blocked over its whole outline. The
+# top then crosses a partition on M7 only, and nothing crosses the top,
+# whose grid fills M8 and M9.
 if {$view eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
   exit
