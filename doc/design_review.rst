@@ -11,7 +11,8 @@ IAPETUS-SF Design Review
 
 The plan was worked through concrete failing cases before design work
 began (DR-01 to DR-12), and again after its fixes had changed the
-architecture (DR-13 to DR-18). Each fault found is listed in the table
+architecture (DR-13 to DR-18). The first full sign-off of both levels and
+a review of its tests and records gave DR-19 to DR-27. Each fault found is listed in the table
 below with its severity, its fix and the test or run that covers it. Runs
 named ``test=...`` are runs of the top-level testbench, as the sign-off
 bench stage (``signoff run --only bench``) makes them. A fault is closed
@@ -241,4 +242,102 @@ Check section of the IAPETUS-SF Implementation Plan.
      - Clamp check ``scripts/check_clamps.tcl``
        (``make check-clamps-top``, 344 outputs and 344 clamps), netlist
        simulation with ``VDD_SF`` off (``make own-rail``)
+     - closed
+   * - DR-19
+     - From a random start the sequencer's bank reset register holds 0,
+       and the partitions run out of reset for the first three clk edges
+       until the synchronized reset reaches it. A partition check (no
+       macro read and written on one edge) fires in the top's netlist
+       simulation.
+     - high
+     - The reset port also drives the bank reset through one AND gate, so
+       the partitions are in reset from the first edge with ``rst_n`` low.
+       The release stays with the register.
+     - Sign-off gatesim (three random starts and all ones, synthesized and
+       final netlists), ``test=reset_clk``, ``make own-reset``
+     - closed
+   * - DR-20
+     - The top's tree clocks bank 1's result registers about 40 ps after
+       bank 1's own output registers, 43.1 ps of skew across the boundary
+       against the 40 ps that the partition's port budgets allow.
+     - medium
+     - After the tree, each partition's clock pin and each boundary leaf
+       net get delay buffers so that the top's boundary registers land on
+       the partition's own register arrival.
+     - ``make own-boundary`` (every bank, both directions, slow and fast)
+     - closed
+   * - DR-21
+     - The memory-test engines are only ever run on fault-free macro
+       models, so a march or compare fault that misses real defects passes
+       every test.
+     - medium
+     - No design change. A bench sets one cell of each of the 27 macro
+       models stuck at 0 and at 1 and requires the memory test to report
+       exactly that macro, and nothing on a clean run. An engine that
+       compares bit 0 alone is seen to fail it.
+     - ``make tests`` (``test-bist-fault``, 54 trials, and
+       ``test-bist-fault-case``)
+     - closed
+   * - DR-22
+     - Entries 15 and 16 wait for bank 0 while new requests keep taking
+       lower free entries in bank 0. Each start in bank 0 spaces the bank,
+       a start elsewhere in that cycle moves the search past entry 16, and
+       entry 16 is passed by 42 starts.
+     - medium
+     - A start never moves the search past a waiting entry that is held
+       back only by its own bank, so at most 31 starts pass an entry that
+       no order rule holds (Interface Specification, section 3.5).
+     - ``test=hazards`` (round-robin trials with the other entries in
+       other banks and in the entry's own bank)
+     - closed
+   * - DR-23
+     - A result is in flight from a bank other than bank 0 when
+       ``pwr_good`` falls, so that bank's clamps are never seen while a
+       result passes them.
+     - low
+     - No design change. ``test=pwr_lost`` loses the rail with a result in
+       flight from each bank in turn, swept from 5 cycles before to 6
+       after acceptance. The top drops every result registered on or after
+       the loss edge, so in RTL simulation a clamp that stays open changes
+       no output, and its mutant survives (listed in the README).
+     - ``test=pwr_lost``
+     - closed
+   * - DR-24
+     - An AHB access arrives in the first cycle after a one-cycle
+       ``hresetn`` pulse, while the synchronized reset is still on its way
+       to the slave. The specification gave no outcome.
+     - low
+     - The outcome of each transfer around the pulse is stated
+       (Interface Specification, section 7), and the RTL meets it.
+     - ``test=reset_hclk``
+     - closed
+   * - DR-25
+     - ``pwr_good`` falls while the power sequence is in STOPPING. The
+       specification gave no outcome for requests in flight or for a
+       caching request accepted on the same edge.
+     - medium
+     - FAILED is entered as after any loss, the loss wins over an abort on
+       the same edge, and every request without a lookup result is held
+       (Interface Specification, section 5.4). The RTL meets it.
+     - ``test=pwr_lost`` (STOPPING sweep)
+     - closed
+   * - DR-26
+     - An evict waits while the banks are off. The message model starts
+       wake for it, while the RTL completes it without a lookup.
+     - low
+     - The banks are empty while off, so an evict completes with
+       COMP_ACK without a lookup and never starts wake (Interface
+       Specification, section 5.2). Both protocol models now do the same.
+     - ``make model`` (both models pass, the seven removed fixes still give
+       their counterexamples), ``test=banks_off``
+     - closed
+   * - DR-27
+     - The strip's 2 um M8 straps stood 0.5 um apart, and the router's
+       report of the routed top held 15 spacing violations that no stage
+       checked.
+     - medium
+     - The straps keep their width at a 6 um pitch with 1 um between them.
+       The ECO stage now stops on any violation that the route stage left.
+     - Route and ECO stages of ``make layout-top``, sign-off drc and
+       routing
      - closed

@@ -10,147 +10,499 @@ IAPETUS-SF Integration Notes
 ========
 
 IAPETUS-SF is the snoop filter of one home node, delivered as a hardened
-block of 235.5 x 319.7 um. The mesh stop abuts its north edge, where the
-mesh channels, ``clk`` and ``rst_n`` enter. The AHB-Lite, regulator and
-test ports are on the west edge. The four bank partitions run on a switched
-rail (``VDD_SF``) that the package regulator drops while the caches are
-flushed, and the rest of the block stays on ``VDD``. Ports, registers
-and sequences are specified in the IAPETUS-SF Interface Specification.
+block ``iapetus_sf`` of 235.494 x 319.680 um in ASAP7. Its four bank
+partitions (``sf_bank``, 112.428 x 132.300 um each) sit 2x2 below a strip
+of top logic along the north edge. The mesh stop abuts the north edge,
+where the mesh channels, ``clk`` and ``rst_n`` enter. The AHB-Lite,
+regulator and test ports are on the west edge. The partitions run on a
+switched rail (``VDD_SF``) that the package regulator drops while every
+cache is flushed, and the rest of the block stays on ``VDD``. Ports,
+registers and sequences are specified in the IAPETUS-SF Interface
+Specification, and this document does not repeat them.
 
-2 Views
+Figures marked *hand-off run* come from ``make handoff`` and ``make
+netlist-sims`` on both levels built from commit 5d3edf6. Figures marked
+with a run number come from that run in the IAPETUS-SF Run Records. Rows
+marked *release run* are filled from the run that releases the block.
+
+2 Pins and Abutment
+===================
+
+Every signal pin lies on the north or the west edge, as listed in the
+table below (hand-off run, abstract read-back). The south and east edges
+have no pins.
+
+===== ===== ==== ==================== ==================== ================================================
+Edge  Layer Pins Span (um)            Pitch (um)           Ports
+===== ===== ==== ==================== ==================== ================================================
+North M5    218  x 52.188 to 182.748  0.192, closest 0.096 Mesh channels, ``clk``, ``rst_n``
+West  M4    114  y 274.140 to 318.492 0.192                AHB-Lite, ``hclk``, ``hresetn``, ``pwr_*``, test
+===== ===== ==== ==================== ==================== ================================================
+
+The pitch of 0.192 um is one track in four, and every pin shape touches
+the die edge. The mesh stop abuts the north edge and meets the pins on
+``M5`` at the positions that the abstract gives, so no channel wire is
+routed across either block. The abstract blocks ``M1`` to ``M9`` over the
+whole outline. Nothing may be routed over the block, because its grid
+fills ``M8`` and ``M9``.
+
+The supply pins are the ``M9`` straps, which run north to south across
+the die. The abstract holds 19 straps of ``VDD``, 19 of ``VDD_SF`` and 20
+of ``VSS`` (hand-off run). The bumps land on them (section 6.2).
+
+3 Clocks, Resets and Modes
+==========================
+
+3.1 Clocks
+----------
+
+The clocks are listed in the table below. The ``clk`` period is set by
+850 MHz at the slow corner (SS, 0.63 V, 100 C).
+
+======== ===== ======= ================= ================ ===============================
+Clock    Edge  Period  Setup uncertainty Hold uncertainty Source
+======== ===== ======= ================= ================ ===============================
+``clk``  North 1176 ps 35 ps             8 ps             Shared with the mesh stop
+``hclk`` West  2500 ps 75 ps             8 ps             Fabric, asynchronous to ``clk``
+Shift    both  10 ns   35 ps             8 ps             Tester, on ``clk`` and ``hclk``
+======== ===== ======= ================= ================ ===============================
+
+The clock insertion delay from each clock pin to the registers on the port
+paths is given in the table below for each corner (hand-off run, timer
+read-back with the functional constraints and the hand-off SPEF). A
+register's arrival is the mean of its early and late arrival with the 5%
+derates. Insertion runs from the earliest early arrival to the latest late
+arrival, and the spread is that of the mean arrivals. The mesh ports have
+215 such registers and the AHB-Lite ports 58.
+
+======== ======== ======= ============== ============= =============
+Ports    Clock    Corner  Insertion (ps) Mean (ps)     Spread (ps)
+======== ======== ======= ============== ============= =============
+Mesh     ``clk``  slow    255.1 to 391.3 350.7         85.6
+Mesh     ``clk``  typical 179.9 to 276.3 248.0         61.7
+Mesh     ``clk``  fast    138.0 to 211.9 190.5         48.0
+AHB-Lite ``hclk`` slow    57.1 to 70.5   63.7          1.0
+AHB-Lite ``hclk`` typical 40.2 to 49.4   44.7          0.9
+AHB-Lite ``hclk`` fast    31.0 to 37.9   34.4          0.9
+Mesh     ``clk``  slow    *release run*  *release run* *release run*
+======== ======== ======= ============== ============= =============
+
+The mesh stop can balance its own registers against the mean arrival. The
+port budgets of section 4 count from that mean, as sign-off measures them.
+
+3.2 Resets
+----------
+
+``rst_n`` resets the clk domain and ``hresetn`` the hclk domain. Each is
+synchronized inside the block and can be asserted alone. ``rst_n`` also
+holds the partitions in reset from the first ``clk`` edge at which it is
+low, whatever state the block started in. ``req_link_active`` rises within
+8 ``clk`` cycles after ``rst_n`` is released, and the clk-domain registers
+answer AHB accesses with an error response for up to 16 ``clk`` cycles
+after it. The hclk domain leaves reset two ``hclk`` cycles after
+``hresetn`` is released. The effects of each reset are given in the
+Resets section of the IAPETUS-SF Interface Specification.
+
+3.3 Modes
+---------
+
+Each mode has constraints of its own, which the hand-off carries, as
+listed in the table below.
+
+============= ============================== ==========================================
+Mode          Case values                    Timed
+============= ============================== ==========================================
+``func``      ``scan_en`` 0, ``test_mode`` 0 Top and partitions on ``clk`` and ``hclk``
+``banks_off`` As ``func``, clamps closed     Top alone, partition paths untimed
+``shift``     ``scan_en`` 1, ``test_mode`` 1 Every chain at 10 ns
+============= ============================== ==========================================
+
+In functional use ``scan_en`` and ``test_mode`` must be tied low.
+
+4 Port Budgets
+==============
+
+The budgets at each edge are listed in the table below. An input delay is
+the time after the clock edge by which the driver outside has its data
+stable, and an output delay the time that the receiver outside needs
+before the next edge. Every input is timed with a ``BUFx4_ASAP7_75t_R``
+driver and every output with a 5 fF load. The mesh inputs are
+``req_valid``, ``req_data``, ``snp_credit`` and ``cmp_credit``, and the
+mesh outputs are the other ``req_``, ``snp_`` and ``cmp_`` ports.
+
+===== ========================= ======== ======= ======= ===============
+Edge  Ports                     Clock    Input   Output  Modes
+===== ========================= ======== ======= ======= ===============
+North Mesh inputs               ``clk``  470 ps  none    func, banks_off
+North Mesh outputs              ``clk``  none    530 ps  func, banks_off
+West  ``pwr_sf_en``             ``clk``  none    530 ps  func, banks_off
+West  ``ahb_*``                 ``hclk`` 1375 ps 1375 ps func, banks_off
+North ``rst_n``                 none     1176 ps none    all
+West  ``hresetn``, ``pwr_good`` none     1176 ps none    all
+West  ``scan_in``, ``scan_out`` ``clk``  4000 ps 4000 ps shift
+===== ========================= ======== ======= ======= ===============
+
+The minimum input and output delays are 0 ps, so the mesh stop and the
+fabric must hold their data at least up to the clock edge. ``rst_n``,
+``hresetn`` and ``pwr_good`` are asynchronous. Each is bounded at one
+``clk`` period into its synchronizer and has no hold check. Chain 2 of the
+scan ports counts from ``hclk``, and outside shift the scan ports get the
+mesh budgets, or the AHB-Lite budgets for chain 2.
+
+5 Interfaces
+============
+
+5.1 Mesh stop
+-------------
+
+The mesh stop sends a class 0 or class 1 message only against a credit of
+that class. A class 1 credit returns in the second cycle after the edge
+that sampled its response. While ``req_link_active`` is low the mesh stop
+sends nothing and discards every class 0 and class 1 credit it holds.
+After each rise the filter returns 32 class 0 and 4 class 1 credits
+afresh, one per cycle on each wire, and the mesh stop returns its snoop
+and completion credits (at most 15 of each). A message is accepted only
+if ``req_link_active`` was high in the cycle before. A later one is
+dropped and logged as a protocol error.
+
+The mesh stop must keep the snoops and completions of this home node to
+one agent in the order in which they leave the filter, because the filter
+orders a line's snoops after earlier completions on that line. The filter
+sustains 0.9 lookups per cycle only while snoop responses stay at or
+below 0.1 per cycle, because both share the request channel.
+
+5.2 AHB-Lite master
+-------------------
+
+The master must issue word accesses only (``ahb_hsize`` 3'b010). Other
+sizes and unmapped addresses get a two-cycle error response, and so do an
+OFF write while not armed, a BIST start while the top is not quiesced,
+and any access to a register behind the clk domain while that domain is
+in reset. Registers behind the clk domain are reached by a handshake, so
+the master must accept several wait states. The master must not start a
+transfer in the two ``hclk`` cycles after ``hresetn`` is released. Such a
+transfer is not performed, and it completes without wait states with an
+OKAY response and zero read data.
+
+6 Power
 =======
 
-The Makefile builds the views listed in the table below from a clean
-checkout.
+6.1 Domains
+-----------
 
-======== ==================================================================
-View     Content
-======== ==================================================================
-GDS      Top level with the four partitions and all macros merged
-LEF      Abstract of the top level, with signal pins and supply pins
-Liberty  Top level at the slow (SS, 0.63 V, 100 C) and fast (FF, 0.77 V, 0 C) corners
-Netlist  Routed top and partition netlists, with scan stitched
-SPEF     Parasitics of the top and of each partition, for each corner
-SDC      Constraints for the modes ``func``, ``banks_off`` and ``shift``
-UPF      Both supply domains, the clamps and the always-on control
-======== ==================================================================
+``VDD`` and ``VDD_SF`` are at the same voltage and share ``VSS``. The
+domains are listed in the table below. The UPF of each level describes
+them (``upf/iapetus_sf.upf`` and ``upf/sf_bank.upf``, in the hand-off as
+``iapetus_sf.upf`` and ``sf_bank.upf``).
 
-The kit models its macros at the typical corner only, so timing figures on
-macro paths are estimates.
+========== ========== ========================================================================
+Domain     Supply     Contents
+========== ========== ========================================================================
+``PD_TOP`` ``VDD``    Strip, clamps, power sequencer, bank root clock gates, channel repeaters
+``PD_SF``  ``VDD_SF`` The four partitions ``u_bank0`` to ``u_bank3``
+========== ========== ========================================================================
 
-3 Supplies and Bumps
-====================
+Each of the 86 outputs of each partition is clamped to 0 in ``PD_TOP`` by
+a plain AND gate placed at the partition pin, 344 clamps in all. Their
+enable comes from an always-on register of the power sequencer, and
+nothing is buffered between a pin and its clamp. The UPF therefore asks
+for no isolation cell, and for no level shifter, because the voltages are
+equal. The rail is switched by the package regulator, so the die has no
+power switch. A partition has no retention, and its whole state is lost
+while the rail is off.
 
-``VDD`` and ``VDD_SF`` are at the same voltage and share ``VSS``. Bumps lie
-on a 50 um pitch for each rail, with ``VSS`` bumps offset by half a pitch.
-The block has the bumps listed in the table below, and their positions are
-in ``signoff/iapetus_sf_bumps.toml``, which ``make bumps-top`` generates
-from the floorplan.
+6.2 Bumps and grid
+------------------
 
-========== ===== =====================
+Bumps lie on a 50 um pitch for each rail, with the ``VSS`` lattice offset
+by half a pitch. The block has the bumps listed in the table below, whose
+feed points ``make bumps-top`` writes from the floorplan into the top's
+sign-off configuration.
+
+========== ===== ===================
 Rail       Bumps Placed over
-========== ===== =====================
+========== ===== ===================
 ``VDD_SF`` 25    The four partitions
 ``VDD``    5     The north strip
-``VSS``    24    The whole die
-========== ===== =====================
+``VSS``    28    The whole die
+========== ===== ===================
 
 ``M9`` carries all three nets across the die. ``M8`` carries ``VDD`` over
 the strip and ``VDD_SF`` over the partitions, with ``VSS`` between them.
 The static IR drop on the die is budgeted at 2.4% at the power of the
-sustained workload (3% at 1.25 times that power), and the package and
-bumps need a separate budget.
+sustained workload (3% at 1.25 times that power), 1.7% in the top and
+0.7% in a partition. The package and the bumps need a budget of their
+own.
 
-4 Mesh Stop
-===========
-
-The mesh stop shares ``clk`` with the filter. Its outputs must arrive
-within 470 ps of the clock edge, and the filter's outputs are valid 530 ps
-before the next edge.
-
-The mesh stop sends a class 0 or class 1 message only against a credit of
-that class. A class 1 credit returns in the second cycle after the edge
-that sampled its response. ``req_link_active`` governs the credits. While
-it is low, the mesh stop sends nothing and discards every class 0 and
-class 1 credit it holds. After each rise, the filter returns 32 class 0 and
-4 class 1 credits afresh, one per cycle on each wire, and the mesh stop
-returns its snoop and completion credits (at most 15 of each). A message
-is accepted only if ``req_link_active`` was high in the cycle before. A
-later one is dropped and logged as a protocol error.
-
-``req_link_active`` is low while ``rst_n`` is asserted and until the clk
-domain has left reset, and while ``CTRL.LINK_EN`` is 0 once the tracker has
-drained. The mesh stop must keep the snoops and completions of this home
-node to one agent in the order in which they leave the filter, because the
-filter orders a line's snoops after earlier completions on that line.
-
-The filter sustains 0.9 lookups per cycle only while snoop responses stay
-at or below 0.1 per cycle, because both share the request channel.
-
-5 AHB-Lite Master
-=================
-
-The master must issue word accesses only (``ahb_hsize`` 3'b010). Other
-sizes and unmapped addresses get a two-cycle error response. So do an OFF
-write while not armed, a BIST start while the top is not quiesced, and any
-access to a register behind the clk domain while ``rst_n`` is asserted, as
-given in the IAPETUS-SF Interface Specification. The master must handle the
-error response. Registers behind the clk domain are reached by a handshake,
-and the master must accept several wait states. ``hclk`` is asynchronous to
-``clk``, and the AHB-Lite ports have 1,375 ps each way.
-
-The master must not start a transfer in the two ``hclk`` cycles after
-``hresetn`` is released. Such a transfer is not performed, and it completes
-without wait states with an OKAY response and zero read data. After
-``rst_n`` is released, registers behind the clk domain answer with an error
-response for up to 16 ``clk`` cycles, so software must wait that long, or
-retry, before it relies on them. The Resets section of the IAPETUS-SF
-Interface Specification gives both rules.
-
-6 Regulator
-===========
+6.3 Regulator handshake
+-----------------------
 
 ``pwr_sf_en`` is driven from an always-on register and asks for
 ``VDD_SF``. ``pwr_good`` is asynchronous and is synchronized inside the
 block. The regulator must raise ``pwr_good`` only once ``VDD_SF`` is in
 regulation, and must lower it after ``pwr_sf_en`` falls, because banks off
-completes only after ``pwr_good`` has been seen low and the minimum off time
-in ``PWR_OFF_TIME`` has passed. A fall of ``pwr_good`` while the banks are
-powered is treated as a failure (FAILED, ``ERR_STATUS.PWR_LOST``), after
-which the node must be reset and the caches invalidated.
+completes only after ``pwr_good`` has been seen low and the minimum off
+time in ``PWR_OFF_TIME`` (256 ``clk`` cycles after reset) has passed.
+``test_mode`` holds ``pwr_sf_en`` high.
 
-7 Software Sequences
-====================
+6.4 Software steps
+------------------
 
-Banks off does not need the link to be taken down. Software enters it as
-follows:
+The power sequence needs the software steps listed in the table below. The
+states and registers are given in the Power sequence section of the
+IAPETUS-SF Interface Specification.
 
-1. Write ``PWR_CMD.ARM`` and poll until ``PWR_STATUS.ARMED`` is 1.
-2. Check that every cache is flushed and idle.
-3. Write ``PWR_CMD.OFF`` and poll ``PWR_STATUS.STATE`` until it reads OFF.
-4. If ``ERR_STATUS.ABORT`` is set instead, a caching request arrived and
-   the banks stay on. Clear the bit and start again from step 1 when the
-   caches are flushed again.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
 
-Wake needs no software, because the first caching request starts it. A
-``PWR_CMD.WAKE`` write can start it earlier.
+   * - Step
+     - Software action and result
+   * - Arm
+     - Write ``PWR_CMD.ARM`` and poll until ``PWR_STATUS.ARMED`` is 1.
+       Then check that every cache is still flushed and idle.
+   * - Banks off
+     - Write ``PWR_CMD.OFF`` and poll ``PWR_STATUS.STATE`` until it reads
+       OFF (3). The link stays up, and I/O requests and evicts complete
+       without snoops meanwhile.
+   * - Abort
+     - A caching request accepted while armed or stopping clears ``ARMED``,
+       sets ``ERR_STATUS.ABORT`` and leaves the banks on. Clear the bit and
+       arm again once the caches are flushed again.
+   * - Wake
+     - Needs no software, because the first caching request starts it. A
+       ``PWR_CMD.WAKE`` write starts it earlier. The filter is empty after
+       every wake.
+   * - Loss of ``pwr_good``
+     - A fall of ``pwr_good`` while the banks are powered sets
+       ``ERR_STATUS.PWR_LOST`` and the state FAILED (6). Requests that had
+       no lookup result are held without a completion. Reset the node with
+       ``rst_n`` and invalidate every cache.
 
-Memory BIST needs the link down, and a bank test needs flushed caches as
-for banks off:
+6.5 Power figures
+-----------------
+
+The power figures are listed in the table below. The macros have typical
+views only, so every figure in it is an estimate.
+
+============================================= ============= =============================================
+Figure                                        Value         Run
+============================================= ============= =============================================
+Partition at the sustained workload           29.69 mW      Run 8, sign-off of ``sf_bank``
+Block at the sustained workload               140.4 mW      Run 10, power and IR of ``iapetus_sf``
+Idle standard-cell power against full load    6.8%          ``make own-power``, layouts of commit b2d65ce
+Static IR drop in a partition                 0.30%         Run 8, sign-off of ``sf_bank``
+Static IR drop at the top on ``VDD``, ``VSS`` 1.42%, 1.58%  Run 10, power and IR of ``iapetus_sf``
+Static IR drop of ``VDD_SF`` at the top       1.41%         Run 10, power and IR of ``iapetus_sf``
+Block at the sustained workload               *release run* *release run*
+Idle standard-cell power against full load    *release run* *release run*
+============================================= ============= =============================================
+
+The block's figure counts each partition at its own run's power. Idle
+means the clocks running and no requests. The bank root clock gates then
+stop the partitions' trees, so the idle power is that of the top's
+ungated registers, the root segment of the tree and leakage.
+
+7 Test
+======
+
+7.1 Scan
+--------
+
+The block has eleven scan chains, shifted at 100 MHz on ``clk`` and
+``hclk`` with ``scan_en`` and ``test_mode`` at 1. They are listed in the
+table below with their lengths (hand-off run, scan shift simulation).
+
+============== =============================================== ========================== ==========
+Chains         Ports                                           Registers                  Flops each
+============== =============================================== ========================== ==========
+0, 1           ``scan_in[1:0]``, ``scan_out[1:0]``             Top, ``clk`` domain        2743
+2              ``scan_in[2]``, ``scan_out[2]``                 Top, ``hclk`` domain       71
+3 + 2k, 4 + 2k ``scan_in[4+2k:3+2k]``, ``scan_out[4+2k:3+2k]`` Bank k, through its clamps 802
+============== =============================================== ========================== ==========
+
+``test_mode`` opens every clock gate, holds ``pwr_sf_en`` high and opens
+the clamps, so ``VDD_SF`` must be supplied throughout scan test. No chain
+mixes clocks, and no lockup latches are needed.
+
+7.2 Memory BIST
+---------------
+
+Each of the 27 macros has a March C- test, started and read over
+AHB-Lite. A bank test destroys the filter contents, so it needs flushed
+caches as for banks off. The steps are as follows.
 
 1. Clear ``CTRL.LINK_EN`` and poll until ``STATUS.QUIESCED`` is 1.
 2. Write ``BIST_CTRL`` (``TOP``, ``BANKS`` or both) and poll until
    ``BIST_STATUS.BUSY`` is 0.
-3. Read ``BIST_STATUS`` and ``BIST_FAIL``.
+3. Read ``BIST_STATUS`` and ``BIST_FAIL``. In ``BIST_FAIL`` bits 0 and 1
+   are the attribute macros, bit 2 the snoop queue and bit ``3 + 6k + m``
+   macro ``m`` of bank ``k``.
 4. Set ``CTRL.LINK_EN``, after which the credits are returned afresh.
 
-8 Scan
-======
+8 Hand-off
+==========
 
-The block has ``scan_in[10:0]``, ``scan_out[10:0]``, ``scan_en`` and
-``test_mode``. Chains 0 and 1 are the top's ``clk`` chains, chain 2 its
-``hclk`` chain, and chains 3 + 2k and 4 + 2k belong to bank k. Shift runs at
-100 MHz on both ``clk`` and ``hclk``, with 4.0 ns of budget on each scan
-port. ``test_mode`` holds ``pwr_sf_en`` high and the clamps open, so
-``VDD_SF`` must be supplied throughout scan test. In functional use
-``scan_en`` and ``test_mode`` must be tied low.
+8.1 Views
+---------
+
+``make handoff`` writes the views listed in the table below into
+``build/handoff/views`` for both levels, from the final databases that
+``make signoff`` signs, and then reads each one back. ``LEVEL`` is
+``sf_bank`` or ``iapetus_sf``. The file ``SHA256SUMS`` lists them all. The
+views are generated and are not kept in the repository.
+
+============================ ==========================================================
+File                         Content
+============================ ==========================================================
+``LEVEL.odb``, ``LEVEL.def`` Final database of the level, and the same as DEF
+``LEVEL.gds``                GDS, the top's with the partition's GDS at each instance
+``LEVEL.lef``                Abstract with signal and supply pins and full obstructions
+``LEVEL_slow.lib``           Timing model at SS, 0.63 V, 100 C
+``LEVEL_typical.lib``        Timing model at TT, 0.70 V, 25 C
+``LEVEL_fast.lib``           Timing model at FF, 0.77 V, 0 C
+``LEVEL.v``                  Final netlist, with the fill and tap cells
+``LEVEL_pg.v``               Final netlist with supply pins, for power-aware simulation
+``LEVEL.spef``               Parasitics of the final layout, for every corner
+``LEVEL_MODE.sdc``           Constraints of each mode, as the timer holds them
+``LEVEL.upf``                Power intent
+============================ ==========================================================
+
+Each timing model is written in a tool run of its own with one corner
+loaded, from constraints without the driving cell on the inputs, so that
+the model does not count a driver that the parent provides. The
+partition's abstract, models and GDS are the ones that the top was built
+on. The kit has one set of extraction rules, so one SPEF serves every
+corner. The SDC of each mode is written back by the timer from the
+committed constraints and stands alone. Each port budget in it counts from
+the register whose clock arrival is the mean at the port registers. Times
+are in ps and loads in fF. A timer takes the fill and tap cells of the
+netlists as black boxes without pins.
+
+8.2 Read-back
+-------------
+
+Each view is read once by the tool that an integrator would use, as listed
+in the table below. Each check prints its figures and ends with PASS or
+FAIL, and ``make handoff-cases`` shows that each one fails on a bad input
+(a truncated model, a truncated SPEF, an abstract without one pin, and a
+netlist with one gate changed). Views that sign-off reads are not read
+again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - View
+     - Check
+     - Hand-off run
+   * - Top timing models
+     - Timer. Each model is placed in a wrapper with the ports of the final
+       netlist, clocked and timed. Every port must be a pin of the model,
+       and a path must exist each way.
+     - PASS at each corner, 332 pins, 619 arcs
+   * - SPEF of both levels
+     - Timer, at each corner. The final netlist with the partition's models
+       at the top, the functional SDC and the SPEF. No cell may lack a
+       model but fill and tap cells, and every driven net must carry
+       parasitics.
+     - PASS, 6 of 6
+   * - Top abstract
+     - Router. Pins against the ports of the netlist with supply pins, size
+       against the DEF, every pin on an edge, ``M1`` to ``M9`` blocked.
+     - PASS
+   * - Final netlists
+     - Equivalence to the RTL, with ``scan_en`` at 0 and the stitched scan
+       outputs left out.
+     - PASS at both levels
+   * - Partition abstract and models
+     - Sign-off at the top (macros, corners), on the same files.
+     - not repeated
+   * - GDS of both levels
+     - Sign-off at each level (drc, lvs), on the same files.
+     - not repeated
+   * - All of the above
+     - ``make handoff``
+     - *release run*
+
+The timer read-back also gives the worst slack of the functional
+constraints at each corner, as listed in the table below (hand-off run).
+Sign-off's own figures, from its own extraction, stand for the limits.
+
+============== ========== ============= ========== ========= ============ =========
+Level          Setup slow Setup typical Setup fast Hold slow Hold typical Hold fast
+============== ========== ============= ========== ========= ============ =========
+``iapetus_sf`` +42.9 ps   +285.8 ps     +358.8 ps  +31.1 ps  +21.4 ps     +12.9 ps
+``sf_bank``    +135.7 ps  +442.1 ps     +537.1 ps  +35.9 ps  +24.7 ps     +16.4 ps
+============== ========== ============= ========== ========= ============ =========
+
+8.3 Netlist simulations
+-----------------------
+
+``make netlist-sims`` runs the project's own simulations on the hand-off
+netlists, four-state and without timing, and writes a summary of each run
+into ``build/handoff/sims``. It fails if any run fails, as ``make
+handoff-cases`` shows on a partition netlist whose second chain holds an
+inverter. The runs are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 47 20 20
+
+   * - Run
+     - What it shows
+     - Netlists
+     - Hand-off run
+   * - ``scan-bank``
+     - Alternating patterns shift through both chains of a partition.
+     - ``sf_bank.v``
+     - PASS, 3,220 bits checked
+   * - ``scan-top``
+     - The same through all eleven chains of the block, with no drop of
+       ``pwr_sf_en`` while shifting.
+     - ``iapetus_sf.v``, ``sf_bank.v``
+     - PASS, 78,612 bits checked
+   * - ``reset-bank``
+     - No control output of a partition is unknown after reset, from
+       unknown flops.
+     - ``sf_bank.v``
+     - PASS, 0 unknown cycles
+   * - ``reset-top``
+     - No control output of the block is unknown after either reset, from
+       unknown flops, and requests then complete.
+     - ``iapetus_sf.v``, ``sf_bank.v``
+     - PASS, 0 unknown cycles, 36 completions
+   * - ``rail``
+     - With ``VDD_SF`` off no unknown reaches a top output or register,
+       I/O requests complete, and no snoop after wake names a line held
+       before, so the filter starts empty.
+     - ``iapetus_sf.v``, partitions as RTL in a rail model
+     - PASS, 0 unknown outputs and registers, 28 I/O completions
+   * - All five
+     - ``make netlist-sims``
+     - all
+     - *release run*
+
+The rail run drives each partition's outputs unknown while its rail is
+off, which the RTL inside the rail model does and a netlist without
+supply pins cannot. Registers that the reset does not clear, and registers
+between a loss of the rail and the following reset, are counted and not
+judged (0 and 166 in the hand-off run).
+
+9 Open Items
+============
+
+The items below are open, or limit what the figures show.
+
+- The macros have typical timing and power views only. The slow and fast
+  corners use the typical view with a 10% derate, so every slack on a
+  path into or out of a macro (bank stages B1 and B2 and the attribute
+  read), every power figure and every IR drop is an estimate. The timing
+  models hold no arc through a macro, because no port path of either
+  level passes through one.
+- A timing model leaves out the path exceptions that use ``-through`` or
+  ``-to``, so it can be tighter than its level's own timing.
+- No tool reads the UPF here. Sign-off takes every supply net as on and
+  does not judge which supply a cell is on, the clamps as isolation, or
+  behaviour with a domain off. The rail simulation stands in for the
+  last.
