@@ -22,8 +22,9 @@ Specification, and this document does not repeat them.
 
 Figures marked *hand-off run* come from ``make handoff`` and ``make
 netlist-sims`` on both levels built from commit 5d3edf6. Figures marked
-with a run number come from that run in the IAPETUS-SF Run Records. Rows
-marked *release run* are filled from the run that releases the block.
+with a run number come from that run in the IAPETUS-SF Run Records. The
+final DEF of each level in the hand-off run has the same SHA-256 as in
+runs 15 and 16, the runs that sign release 1.0 off.
 
 2 Pins and Abutment
 ===================
@@ -84,7 +85,6 @@ Mesh     ``clk``  fast    138.0 to 211.9 190.5         48.0
 AHB-Lite ``hclk`` slow    57.1 to 70.5   63.7          1.0
 AHB-Lite ``hclk`` typical 40.2 to 49.4   44.7          0.9
 AHB-Lite ``hclk`` fast    31.0 to 37.9   34.4          0.9
-Mesh     ``clk``  slow    *release run*  *release run* *release run*
 ======== ======== ======= ============== ============= =============
 
 The mesh stop can balance its own registers against the mean arrival. The
@@ -288,14 +288,12 @@ views only, so every figure in it is an estimate.
 ============================================= ============= =============================================
 Figure                                        Value         Run
 ============================================= ============= =============================================
-Partition at the sustained workload           29.69 mW      Run 8, sign-off of ``sf_bank``
-Block at the sustained workload               140.4 mW      Run 10, power and IR of ``iapetus_sf``
-Idle standard-cell power against full load    6.8%          ``make own-power``, layouts of commit b2d65ce
-Static IR drop in a partition                 0.30%         Run 8, sign-off of ``sf_bank``
-Static IR drop at the top on ``VDD``, ``VSS`` 1.42%, 1.58%  Run 10, power and IR of ``iapetus_sf``
-Static IR drop of ``VDD_SF`` at the top       1.41%         Run 10, power and IR of ``iapetus_sf``
-Block at the sustained workload               *release run* *release run*
-Idle standard-cell power against full load    *release run* *release run*
+Partition at the sustained workload           29.38 mW      Run 15, sign-off of ``sf_bank``
+Block at the sustained workload               139.4 mW      Run 15, sign-off of ``iapetus_sf``
+Idle standard-cell power against full load    7.1%          Run 15, ``make own-power``
+Static IR drop in a partition                 0.30%         Run 15, sign-off of ``sf_bank``
+Static IR drop at the top on ``VDD``, ``VSS`` 1.45%, 1.56%  Run 15, sign-off of ``iapetus_sf``
+Static IR drop of ``VDD_SF`` at the top       1.39%         Run 15, sign-off of ``iapetus_sf``
 ============================================= ============= =============================================
 
 The block's figure counts each partition at its own run's power. Idle
@@ -423,7 +421,7 @@ again.
      - not repeated
    * - All of the above
      - ``make handoff``
-     - *release run*
+     - PASS, 12 of 12 (hand-off run)
 
 The timer read-back also gives the worst slack of the functional
 constraints at each corner, as listed in the table below (hand-off run).
@@ -481,7 +479,7 @@ inverter. The runs are listed in the table below.
    * - All five
      - ``make netlist-sims``
      - all
-     - *release run*
+     - PASS, 5 of 5 (hand-off run)
 
 The rail run drives each partition's outputs unknown while its rail is
 off, which the RTL inside the rail model does and a netlist without

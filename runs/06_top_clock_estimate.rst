@@ -21,7 +21,14 @@ them. The worst placement paths were long paths inside the strip.
                    1280.2   data arrival time
                    -177.8   slack (VIOLATED)
 
-Two causes were found. Placement repaired no setup, since only the tree
+The spread from run to run did not come from the tools. Two layouts of
+each level from the same inputs, in two folders at four threads, gave
+identical databases and reports at every stage. The placement figure
+moved with its inputs: the same top netlist read -178 ps on the earlier
+partition views and -353 ps on the current ones, and the current netlist
+read -12 ps.
+
+Two causes of the gap to the tree stage were found. Placement repaired no setup, since only the tree
 stage ran a setup repair, which took the top from -235 ps to +48 ps by
 resizing 19,765 cells. The ideal clock also hid how early the tree clocks
 the clock gates. Once the tree existed, the enables of the partitions'
