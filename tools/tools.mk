@@ -83,17 +83,32 @@ $(BANK_NETLIST): $(STAMP_DIR)/synth_sf_bank.sha256
 $(STAMP_DIR)/synth_sf_bank.sha256: $(BANK_RTL) $(BANK_SDC) constraints/sf_bank_boundary.sdc tools/synth.tcl
 
 # The bank is a hardened partition: a black box here, timed by its own
-# Liberty view once the bank's layout has written one
+# slow Liberty view, which the bank's layout must have written first
 $(TOP_NETLIST): LEVEL_TOP    = iapetus_sf
 $(TOP_NETLIST): LEVEL_FILES  = $(TOP_RTL)
 $(TOP_NETLIST): LEVEL_SDC    = $(TOP_SDC)
 $(TOP_NETLIST): LEVEL_RESETS = $(TOP_RESETS)
 $(TOP_NETLIST): LEVEL_BOXES  = sf_bank
-$(TOP_NETLIST): LEVEL_LIBS   = $(wildcard $(BANK_LIB))
+$(TOP_NETLIST): LEVEL_LIBS   = $(BANK_LIB)
 $(TOP_NETLIST): $(STAMP_DIR)/synth_iapetus_sf.sha256
 	$(synthesize)
 
-$(STAMP_DIR)/synth_iapetus_sf.sha256: $(TOP_RTL) $(TOP_SDC) constraints/iapetus_sf_boundary.sdc $(wildcard $(BANK_LIB)) tools/synth.tcl
+$(STAMP_DIR)/synth_iapetus_sf.sha256: $(TOP_RTL) $(TOP_SDC) constraints/iapetus_sf_boundary.sdc $(BANK_LIB) tools/synth.tcl
+
+# CI's early check of the top takes a netlist without the bank's view,
+# so that it needs no bank layout
+TOP_EARLY_NETLIST := $(SYNTH_DIR)/iapetus_sf_early/iapetus_sf.v
+
+$(TOP_EARLY_NETLIST): LEVEL_TOP    = iapetus_sf
+$(TOP_EARLY_NETLIST): LEVEL_FILES  = $(TOP_RTL)
+$(TOP_EARLY_NETLIST): LEVEL_SDC    = $(TOP_SDC)
+$(TOP_EARLY_NETLIST): LEVEL_RESETS = $(TOP_RESETS)
+$(TOP_EARLY_NETLIST): LEVEL_BOXES  = sf_bank
+$(TOP_EARLY_NETLIST): LEVEL_LIBS   =
+$(TOP_EARLY_NETLIST): $(STAMP_DIR)/synth_iapetus_sf_early.sha256
+	$(synthesize)
+
+$(STAMP_DIR)/synth_iapetus_sf_early.sha256: $(TOP_RTL) $(TOP_SDC) constraints/iapetus_sf_boundary.sdc tools/synth.tcl
 
 # ----------------------------------------------------------------------
 # Equivalence of a netlist to the RTL
@@ -152,7 +167,7 @@ $(SYNTH_DIR)/sf_bank/equiv.pass: $(BANK_NETLIST) $(BANK_CANDIDATE)
 $(SYNTH_DIR)/iapetus_sf/equiv.pass: LEVEL_TOP       = iapetus_sf
 $(SYNTH_DIR)/iapetus_sf/equiv.pass: LEVEL_CANDIDATE = $(TOP_CANDIDATE)
 $(SYNTH_DIR)/iapetus_sf/equiv.pass: LEVEL_CLOCKS    = $(TOP_CLOCKS)
-$(SYNTH_DIR)/iapetus_sf/equiv.pass: LEVEL_LIBS      = $(wildcard $(BANK_LIB))
+$(SYNTH_DIR)/iapetus_sf/equiv.pass: LEVEL_LIBS      = $(BANK_LIB)
 $(SYNTH_DIR)/iapetus_sf/equiv.pass: $(TOP_NETLIST) $(TOP_CANDIDATE)
 	$(prove)
 
