@@ -422,7 +422,7 @@ Offset  Name          Access Function
 0x020   BIST_CTRL     WO     Memory test start
 0x024   BIST_STATUS   RO     Memory test state
 0x028   BIST_FAIL     RO     Failing macros
-0x030   LOOKUPS       RO     Bank accesses started
+0x030   LOOKUPS       RO     Bank accesses performed
 0x034   MERGES        RO     Regions merged
 0x038   EVICTIONS     RO     Coarse entries evicted
 ======= ============= ====== ==============================================
@@ -464,6 +464,35 @@ bits of ``BIST_FAIL`` are 0 and 1 for the attribute macros, 2 for the snoop
 queue, and ``3 + 6k + m`` for macro ``m`` of bank ``k`` (``m`` 0 to 3 the
 precise macros, 4 and 5 the coarse macros).
 
+``LOOKUPS`` counts the bank accesses that a bank performs: an access counts
+when the bank registers it at its input (stage B0), on the edge after the
+top starts it. Steering starts an access only in ON (section 3.5), so the
+count depends on isolation as follows.
+
+1. Edge at which isolation rises. After a loss of the rail (section 5.4)
+   isolation and the bank reset are asserted on the edge at which the state
+   becomes FAILED. An access started on that same edge is not registered by
+   its bank, which is in reset on the next edge, and it is not counted. An
+   access started on the edge before is registered on that edge and counted,
+   although its result is discarded. On the way to banks off, starts stop
+   on entry to STOPPING, so no access is started on the edge at which
+   isolation rises.
+2. Edge at which isolation falls. Starts resume only on the edge after the
+   state has become ON, which is at or after the edge at which isolation
+   falls, so every access started then is counted.
+3. While the banks are off or isolated (OFF_WAIT, OFF, WAKE_WAIT,
+   WAKE_CLEAR, FAILED) no access is started and nothing is counted.
+
+At the ports: the synchronized ``pwr_good`` becomes FAILED on the third clk
+edge that samples the pin low (section 5.4), and an uncontended class 0
+request sampled at edge 0 is started at edge 2 (section 3.5, the pipeline
+of the IAPETUS-SF Implementation Plan, section Pipeline). If ``pwr_good`` is first
+sampled low at edge 1 or later, the access is started and counted. If it is
+first sampled low at edge 0, the access is started on the edge at which the
+state becomes FAILED and is not counted. If it is first sampled low at edge
+-1 or earlier, the access is not started. In every case the request is held
+without a completion (section 5.4).
+
 5 Power sequence
 ================
 
@@ -502,7 +531,10 @@ error response and has no effect. The sequence then runs as follows.
 
 A caching request accepted while ``ARMED`` is 1, or in STOPPING, clears
 ``ARMED``, sets ``ERR_STATUS.ABORT`` and returns the sequencer to ON.
-``ARMED`` is also cleared when the sequence reaches OFF_WAIT.
+``ARMED`` is also cleared when the sequence reaches OFF_WAIT. An OFF write
+that reaches the sequencer on the edge at which such a request aborts the
+entry gets an OKAY response and has no effect, because the abort clears
+``ARMED`` first. Software then finds ``ABORT`` set and the state in ON.
 
 In OFF_WAIT and OFF, IO_READ, IO_WRITE and EVICT complete with COMP_ACK and
 no snoop, and so do such requests that were waiting for a bank when
@@ -551,9 +583,14 @@ edge isolation is asserted, the bank clocks stop and the bank reset is
 asserted. A bank result that the top registered before that edge is used,
 and one registered on that edge or later is discarded.
 
-A loss in STOPPING takes precedence over a caching request accepted on the
-same edge, so ``ERR_STATUS.ABORT`` is not set and the sequence does not
-return to ON. The accesses started before STOPPING whose results had not
+The sequencer acts on a request one edge after its acceptance, and on the
+synchronized ``pwr_good`` one edge after it falls, which happens at the
+second clk edge that samples the pin low. A loss therefore takes precedence
+over a caching request accepted on that edge or later, in STOPPING as in
+ON with ``ARMED`` at 1, so ``ERR_STATUS.ABORT`` is not set and the sequence
+does not return to ON. A caching request accepted one edge earlier aborts
+the entry first (section 5.2), and the loss then finds the sequencer in ON,
+so both ``ABORT`` and ``PWR_LOST`` are set. The accesses started before STOPPING whose results had not
 returned are discarded and their requests held. Requests that were waiting
 for a bank are held as well, I/O requests and evicts included, because they
 complete without a lookup only in OFF_WAIT and OFF. Software that polls
