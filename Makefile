@@ -48,6 +48,7 @@ FORCE:
 
 include tools/tools.mk
 include flow/flow.mk
+include eco/eco.mk
 include scripts/own/own.mk
 include tests/tests.mk
 include flow/handoff.mk
@@ -103,14 +104,16 @@ ci-early-bank: $(BANK_LAYOUT_DIR)/2_place.odb
 
 # The top goes in as synthesized, with the bank a black box that has no
 # timing view yet
-ci-early-top: $(TOP_NETLIST)
-	$(SIGNOFF) run -j $(TOOL_THREADS) signoff/iapetus_sf.toml --early $(TOP_NETLIST) --out $(CI_DIR)/ci_iapetus_sf_early
+ci-early-top: $(TOP_EARLY_NETLIST)
+	$(SIGNOFF) run -j $(TOOL_THREADS) signoff/iapetus_sf.toml --early $(TOP_EARLY_NETLIST) --out $(CI_DIR)/ci_iapetus_sf_early
 
 ci-function-bank:
 	$(SIGNOFF) run -j $(TOOL_THREADS) signoff/sf_bank.toml --only $(CI_FUNCTION) --out $(CI_DIR)/ci_sf_bank
 
-ci-function-top:
-	$(SIGNOFF) run -j $(TOOL_THREADS) signoff/iapetus_sf.toml --only $(CI_FUNCTION) --out $(CI_DIR)/ci_iapetus_sf
+# The top's function is release 1.1's: the frozen RTL and bench with the
+# ECO's patches
+ci-function-top: eco-sources
+	$(SIGNOFF) run -j $(TOOL_THREADS) signoff/iapetus_sf_eco.toml --only $(CI_FUNCTION) --out $(CI_DIR)/ci_iapetus_sf
 
 # ----------------------------------------------------------------------
 # Faults that the flow must catch
@@ -163,21 +166,24 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-bank signoff-top doc-images
 
 # Every level from its sources to GDS, then the sign-off command at each
-# level, the partition first, and the project's own checks.
+# level, the partition first, and the project's own checks. Release 1.1's
+# top is release 1.0's layout, rebuilt from the frozen files, with the
+# ECO stage on it, and is signed off by its own configuration.
 signoff: signoff-bank signoff-top
 	$(MAKE) own-checks
 
 signoff-bank: layout-bank views-bank gds-bank check-floorplan-bank
 	$(SIGNOFF) run -j $(TOOL_THREADS) signoff/sf_bank.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/sf_bank
 
-signoff-top: signoff-bank layout-top gds-top check-clamps-top bumps-top
-	$(SIGNOFF) run -j $(TOOL_THREADS) signoff/iapetus_sf.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/iapetus_sf
+signoff-top: signoff-bank eco-start layout-eco gds-eco eco-frozen check-clamps-top bumps-top
+	$(SIGNOFF) run -j $(TOOL_THREADS) signoff/iapetus_sf_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/iapetus_sf
 
 # Small copies of the layout pictures for the documents, made from the
 # pictures of the last layout of each level
-doc-images: pictures-bank pictures-top
+doc-images: pictures-bank pictures-top pictures-eco
 	mkdir -p doc/images
 	convert $(BANK_LAYOUT_DIR)/5_final.png -resize 480x doc/images/sf_bank_final.png
 	convert $(BANK_LAYOUT_DIR)/2_place.png -resize 480x doc/images/sf_bank_placed.png
-	convert $(TOP_LAYOUT_DIR)/5_final.png -resize 480x doc/images/iapetus_sf_final.png
+	convert $(ECO_LAYOUT_DIR)/6_eco.png -resize 480x doc/images/iapetus_sf_final.png
 	convert $(TOP_LAYOUT_DIR)/2_place.png -resize 480x doc/images/iapetus_sf_placed.png
+	cp $(ECO_LAYOUT_DIR)/patch_area.png doc/images/iapetus_sf_eco_patch.png

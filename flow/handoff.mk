@@ -25,18 +25,25 @@ HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS), \
 HANDOFF_FILES += $(foreach mode,$(BANK_MODES),$(HANDOFF_VIEWS)/sf_bank_$(mode).sdc)
 HANDOFF_FILES += $(foreach mode,$(TOP_MODES),$(HANDOFF_VIEWS)/iapetus_sf_$(mode).sdc)
 
-# Database, DEF and netlist as the finish stage wrote them
-$(HANDOFF_VIEWS)/%.odb: $(BUILD_DIR)/%/5_final.odb
+# Final database of each level: the partition's finish stage, and the
+# top's ECO stage
+FINAL_sf_bank    := $(BANK_LAYOUT_DIR)/5_final
+FINAL_iapetus_sf := $(TOP_FINAL)
+
+.SECONDEXPANSION:
+
+# Database, DEF and netlist as the last stage wrote them
+$(HANDOFF_VIEWS)/%.odb: $$(FINAL_$$*).odb
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_VIEWS)/%.def: $(BUILD_DIR)/%/5_final.odb
+$(HANDOFF_VIEWS)/%.def: $$(FINAL_$$*).odb
 	@mkdir -p $(@D)
-	cp $(BUILD_DIR)/$*/5_final.def $@
+	cp $(FINAL_$*).def $@
 
-$(HANDOFF_VIEWS)/%.v: $(BUILD_DIR)/%/5_final.odb
+$(HANDOFF_VIEWS)/%.v: $$(FINAL_$$*).odb
 	@mkdir -p $(@D)
-	cp $(BUILD_DIR)/$*/5_final.v $@
+	cp $(FINAL_$*).v $@
 
 $(HANDOFF_VIEWS)/%.upf: upf/%.upf
 	@mkdir -p $(@D)
@@ -57,23 +64,24 @@ $(HANDOFF_VIEWS)/sf_bank.gds: $(BANK_GDS)
 	cp $< $@
 
 # The top's GDS has the partitions merged.
-$(HANDOFF_VIEWS)/iapetus_sf.gds: $(TOP_GDS)
+$(HANDOFF_VIEWS)/iapetus_sf.gds: $(TOP_FINAL_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
 # The top's abstract and timing views, one tool run each, written beside
 # its layout as the partition's are
-TOP_VIEWS_DIR := $(TOP_LAYOUT_DIR)/views
+TOP_VIEWS_DIR := $(dir $(TOP_FINAL))views
 
-top_view = env BLOCK=iapetus_sf BUILD_DIR=$(TOP_LAYOUT_DIR) BANK_VIEWS_DIR=$(BANK_VIEWS_DIR) VIEW=$(1) VIEWS_DIR=$(TOP_VIEWS_DIR) \
+top_view = env BLOCK=iapetus_sf BUILD_DIR=$(dir $(TOP_FINAL)) FINAL_STAGE=$(notdir $(TOP_FINAL)) \
+             BANK_VIEWS_DIR=$(BANK_VIEWS_DIR) VIEW=$(1) VIEWS_DIR=$(TOP_VIEWS_DIR) \
              $(call layout,scripts/write_views.tcl,$(TOP_VIEWS_DIR)/$(1).log) > /dev/null \
              || { tail -n 5 $(TOP_VIEWS_DIR)/$(1).log; exit 1; }
 
-$(TOP_VIEWS_DIR)/iapetus_sf.lef: $(TOP_LAYOUT_DIR)/5_final.odb scripts/write_views.tcl
+$(TOP_VIEWS_DIR)/iapetus_sf.lef: $(TOP_FINAL).odb scripts/write_views.tcl
 	@mkdir -p $(@D)
 	$(call top_view,lef)
 
-$(TOP_VIEWS_DIR)/iapetus_sf_%.lib: $(TOP_LAYOUT_DIR)/5_final.odb $(BANK_LIBS) scripts/write_views.tcl $(TOP_FLOW_SDC)
+$(TOP_VIEWS_DIR)/iapetus_sf_%.lib: $(TOP_FINAL).odb $(BANK_LIBS) scripts/write_views.tcl $(TOP_FLOW_SDC)
 	@mkdir -p $(@D)
 	$(call top_view,$*)
 
@@ -86,11 +94,11 @@ $(HANDOFF_VIEWS)/iapetus_sf_%.lib: $(TOP_VIEWS_DIR)/iapetus_sf_%.lib
 	cp $< $@
 
 # Parasitics and the netlist with supply pins, in one tool run a level
-level_run = env BLOCK=$(1) BUILD_DIR=$(BUILD_DIR)/$(1) BANK_VIEWS_DIR=$(BANK_VIEWS_DIR) $(3) \
+level_run = env BLOCK=$(1) BUILD_DIR=$(dir $(FINAL_$(1))) FINAL_STAGE=$(notdir $(FINAL_$(1))) BANK_VIEWS_DIR=$(BANK_VIEWS_DIR) $(3) \
                   $(call layout,$(2),$(HANDOFF_LOGS)/$(notdir $@).log) > /dev/null \
                   || { tail -n 5 $(HANDOFF_LOGS)/$(notdir $@).log; exit 1; }
 
-$(HANDOFF_VIEWS)/%.spef $(HANDOFF_VIEWS)/%_pg.v &: $(BUILD_DIR)/%/5_final.odb scripts/handoff/spef_netlist.tcl
+$(HANDOFF_VIEWS)/%.spef $(HANDOFF_VIEWS)/%_pg.v &: $$(FINAL_$$*).odb scripts/handoff/spef_netlist.tcl
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	$(call level_run,$*,scripts/handoff/spef_netlist.tcl,OUT_DIR=$(HANDOFF_VIEWS))
 
@@ -99,7 +107,7 @@ $(HANDOFF_VIEWS)/sf_bank_%.sdc: $(BANK_LAYOUT_DIR)/5_final.odb constraints/sf_ba
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	$(call level_run,sf_bank,scripts/handoff/mode_sdc.tcl,SDC_FILE=constraints/sf_bank_$*.sdc OUT_FILE=$@)
 
-$(HANDOFF_VIEWS)/iapetus_sf_%.sdc: $(TOP_LAYOUT_DIR)/5_final.odb constraints/iapetus_sf_%.sdc scripts/handoff/mode_sdc.tcl
+$(HANDOFF_VIEWS)/iapetus_sf_%.sdc: $(TOP_FINAL).odb constraints/iapetus_sf_%.sdc scripts/handoff/mode_sdc.tcl
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	$(call level_run,iapetus_sf,scripts/handoff/mode_sdc.tcl,SDC_FILE=constraints/iapetus_sf_$*.sdc OUT_FILE=$@)
 

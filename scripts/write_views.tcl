@@ -17,7 +17,9 @@ if {$view ne "lef"} {
 source flow/common/setup.tcl
 file mkdir $views_dir
 
-read_db $build_dir/5_final.odb
+# The top's last stage is the ECO's, the partition's the finish
+set final_stage [expr {[info exists ::env(FINAL_STAGE)] ? $::env(FINAL_STAGE) : "5_final"}]
+read_db $build_dir/$final_stage.odb
 
 # ----------------------------------------------------------------------
 # Abstract

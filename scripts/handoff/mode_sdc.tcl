@@ -5,7 +5,9 @@
 set out_file $::env(OUT_FILE)
 source flow/common/setup.tcl
 
-read_db $build_dir/5_final.odb
+# The top's last stage is the ECO's, the partition's the finish
+set final_stage [expr {[info exists ::env(FINAL_STAGE)] ? $::env(FINAL_STAGE) : "5_final"}]
+read_db $build_dir/$final_stage.odb
 
 # The committed SDC sources other files and sign-off's SDC procedures.
 # Written back by the timer it stands alone, and each port budget then

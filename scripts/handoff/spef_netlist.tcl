@@ -6,7 +6,9 @@ set out_dir $::env(OUT_DIR)
 source flow/common/setup.tcl
 file mkdir $out_dir
 
-read_db $build_dir/5_final.odb
+# The top's last stage is the ECO's, the partition's the finish
+set final_stage [expr {[info exists ::env(FINAL_STAGE)] ? $::env(FINAL_STAGE) : "5_final"}]
+read_db $build_dir/$final_stage.odb
 
 # ----------------------------------------------------------------------
 # Netlist with supply pins

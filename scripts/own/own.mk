@@ -16,9 +16,9 @@ BANK_LEF        ?= $(BANK_LAYOUT_DIR)/views/sf_bank.lef
 # ----------------------------------------------------------------------
 
 OWN_BANK_FINAL ?= $(BANK_LAYOUT_DIR)/5_final.v
-OWN_TOP_FINAL  ?= $(TOP_LAYOUT_DIR)/5_final.v
+OWN_TOP_FINAL  ?= $(TOP_FINAL).v
 OWN_BANK_DEF   ?= $(BANK_LAYOUT_DIR)/5_final.def
-OWN_TOP_DEF    ?= $(TOP_LAYOUT_DIR)/5_final.def
+OWN_TOP_DEF    ?= $(TOP_FINAL).def
 
 # The top netlist of the VDD_SF-off run: the synthesized one until the
 # top is signed off, then the final one

@@ -1,0 +1,1 @@
+fc240a04b3752a588f31a7106d781e58b3ad22c4d72e28f2dfc8605ce4645511
