@@ -49,11 +49,15 @@ rename sdc_set_disable_timing set_disable_timing
 # ----------------------------------------------------------------------
 
 # A net left without parasitics would be timed as a bare pin. Tie cells
-# drive nothing that the extraction sees, so a few are allowed.
-with_output_to_variable annotation { report_parasitic_annotation }
+# drive nothing that the extraction sees, so a few are allowed. The open
+# outputs of the spare cells drive no net at all and are counted apart.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   give_up "no parasitic annotation report"
 }
+set spare_outputs [regexp -all -line {^\s*spare_\d+_\w+/\w+\s*$} $annotation]
+set unannotated [expr {$unannotated - $spare_outputs}]
+puts "FIGURE flat_spare_outputs_$mode $spare_outputs"
 puts "FIGURE flat_unannotated_drivers_$mode $unannotated"
 if {$unannotated > 20} { give_up "$unannotated drivers have no parasitics" }
 

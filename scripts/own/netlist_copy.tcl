@@ -8,7 +8,8 @@
 # -rvt it names every cell by its RVT twin, for simulation, because the
 # kit ships Verilog models for RVT cells only and the flavours differ in
 # timing alone. A module may be renamed on the way. The number of scan
-# flops goes to OUT.flops.
+# flops goes to OUT.flops. Spare flops (spare_*), whose inputs are tied
+# low outside every chain, are counted apart.
 
 set rvt [expr {[lindex $argv 0] eq "-rvt"}]
 if {$rvt} {
@@ -32,6 +33,7 @@ set output [open $target.tmp w]
 set dropped 0
 set renamed 0
 set flops 0
+set spares 0
 
 while {[gets $input line] >= 0} {
   if {[regexp {^\s*(FILLER|TAPCELL|DECAP)\w*\s+\S+\s*\(\);\s*$} $line]} {
@@ -41,7 +43,9 @@ while {[gets $input line] >= 0} {
   if {$rvt && [regexp {^(\s*)(\w+_ASAP7_75t_)(SL|L)(\s.*)$} $line -> indent cell flavour rest]} {
     set line "$indent${cell}R$rest"
   }
-  if {[regexp {^\s*SDF[HL]x\d+_ASAP7_75t_S?[RL]\s} $line]} {
+  if {[regexp {^\s*SDF[HL]x\d+_ASAP7_75t_S?[RL]\s+spare_} $line]} {
+    incr spares
+  } elseif {[regexp {^\s*SDF[HL]x\d+_ASAP7_75t_S?[RL]\s} $line]} {
     incr flops
   }
   if {$old_module ne "" && [regexp "^module\\s+$old_module\\M(.*)\$" $line -> rest]} {
@@ -64,4 +68,4 @@ file rename -force $target.tmp $target
 set count [open $target.flops w]
 puts $count $flops
 close $count
-puts "$target: $dropped physical cells dropped, $flops scan flops"
+puts "$target: $dropped physical cells dropped, $flops scan flops, $spares spare flops"
