@@ -12,7 +12,8 @@ IAPETUS-SF Design Review
 The plan was worked through concrete failing cases before design work
 began (DR-01 to DR-12), and again after its fixes had changed the
 architecture (DR-13 to DR-18). The first full sign-off of both levels and
-a review of its tests and records gave DR-19 to DR-27. Each fault found is listed in the table
+a review of its tests and records gave DR-19 to DR-27. The open items of
+release 1.0 and the work of release 1.1 gave DR-28 to DR-34. Each fault found is listed in the table
 below with its severity, its fix and the test or run that covers it. Runs
 named ``test=...`` are runs of the top-level testbench, as the sign-off
 bench stage (``signoff run --only bench``) makes them. A fault is closed
@@ -340,4 +341,77 @@ Check section of the IAPETUS-SF Implementation Plan.
        The ECO stage now stops on any violation that the route stage left.
      - Route and ECO stages of ``make layout-top``, sign-off drc and
        routing
+     - closed
+   * - DR-28
+     - ``pwr_good`` is first sampled low at the edge at which an uncontended
+       caching request is accepted. Its access is started on the edge at
+       which the state becomes FAILED, its bank is then in reset and never
+       registers it, but ``LOOKUPS`` counts it.
+     - low
+     - ``LOOKUPS`` counts the accesses that a bank registers (Interface
+       Specification, section 4.2), and the counter skips a start made
+       while isolation is asserted. Release 1.1 makes the change as a
+       functional ECO on release 1.0's routed top.
+     - ``test=pwr_lost`` (loss first sampled at edges -1 to 2 around the
+       acceptance, fails on the 1.0 RTL), sign-off of the ECO
+     - closed
+   * - DR-29
+     - From an empty build folder the top was synthesized before the
+       partition's layout had written its slow timing view, because the
+       view was a prerequisite only when it already existed. The top then
+       had no timing model of the banks.
+     - medium
+     - The view is a prerequisite of the top's synthesis. CI's early check
+       of the top takes a netlist of its own without the view.
+     - ``make -j4 layout-top`` from an empty build folder (run 17)
+     - closed
+   * - DR-30
+     - A rail loss and the acceptance of a caching request fall on the same
+       edge in STOPPING, or in ON with ``ARMED`` set. The specification
+       named the precedence for STOPPING alone and not the edge.
+     - low
+     - The edge is the one at which the synchronized ``pwr_good`` falls,
+       and the loss wins in ON as in STOPPING (Interface Specification,
+       section 5.4). The RTL already behaved so.
+     - ``test=pwr_lost`` (abort sweep, 50 trials)
+     - closed
+   * - DR-31
+     - A tracker mutant (valid bit 29 stuck at 1 in the evicted-region
+       match) survives every run.
+     - low
+     - It only rewrites the region fields of a free entry, which every
+       reader qualifies with the valid bit and the next allocation
+       overwrites. No test at the ports can observe it, and the design is
+       left as it is.
+     - None possible at the ports (README, weaknesses)
+     - closed
+   * - DR-32
+     - An OFF write reaches the sequencer on the edge at which a caching
+       request aborts the armed entry. The specification gave no outcome.
+     - low
+     - The abort wins, the write gets an OKAY response and has no effect
+       (Interface Specification, section 5.2).
+     - None: specified from the RTL, not tested
+     - open
+   * - DR-33
+     - A steering mutant (bit 27 of the mask that starts the search at a
+       stopped entry inverted) survives every run of both releases. The
+       search then starts from a wrong entry only when an entry becomes
+       eligible on the edge right after the search has stopped above it.
+     - low
+     - None needed in the design. A directed case makes entry 27 free of
+       its set on exactly that edge and checks the start order that
+       section 3.5 gives.
+     - ``test=hazards`` (round-robin park trial, fails on the mutant)
+     - closed
+   * - DR-34
+     - An entry whose bank set was started on the edge before is held back
+       both by its bank's spacing and by the access in flight. The
+       specification let the search pass it, while the RTL stops the
+       search there, and a probe saw a different start order at the ports.
+     - low
+     - The RTL applies the in-flight rule from the second edge and lets the
+       bank's spacing cover the first, which keeps the bound of 31 starts.
+       Section 3.5 now says so, and the RTL is unchanged.
+     - ``test=hazards`` (round-robin set-edge trial)
      - closed

@@ -377,7 +377,10 @@ if there is none, the eligible entry with the lowest number. The search
 start moves to the entry above the one started. A start never moves the
 search past a waiting entry that is held back only by its own bank, so
 the search start stops at the first such entry that the start passed in
-search order. After a reset of the clk domain the search begins at entry 0. Starts are held
+search order. On the edge after a start to its own bank set, an entry
+counts as held back by its bank alone, because the rule of section 3.4 on
+accesses in flight applies to it from the next edge on, and the bank's own
+spacing covers that first edge. After a reset of the clk domain the search begins at entry 0. Starts are held
 back for every entry outside ON (section 5), during a memory test, while
 the snoop engine has no room for another result, and for one cycle when a
 completion has been kept from the attribute macros by four starts in a row.

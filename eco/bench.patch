@@ -192,3 +192,138 @@ diff -ruN a/tb/sf_tb_runs.svh b/tb/sf_tb_runs.svh
    make_pool(4, 3, 4, 500);
    traffic_on = 1;
    fork
+@@ -1570,6 +1721,123 @@
+            bank, passed, after_own, waiting[15].done_cycle, waiting[16].done_cycle);
+ endtask
+ 
++// Round robin with the search start stopped above a busy entry. Counting
++// edges from the first start after the reset, entries 0 to 4 start on edges
++// 0 to 4 in banks A, Y, Z, Y and X, and entries 5 to 26 wait behind entry 1
++// on its line. Entry 27 shares the set of entry 0, whose access holds it back
++// up to edge 5. At edge 5 entry 28 is held back by its bank X alone and
++// entry 29 starts, so the search start stops at entry 28. At edge 6 entries
++// 27 and 28 are both eligible, and entry 28 must start. Bank A is "bank",
++// and X, Y and Z are the three after it.
++task automatic round_robin_park_trial(int bank);
++  int        bank_a = bank;
++  int        bank_x = (bank + 1) % 4;
++  int        bank_y = (bank + 2) % 4;
++  int        bank_z = (bank + 3) % 4;
++  int        sweep_banks [5] = '{bank_a, bank_y, bank_z, bank_y, bank_x};
++  int        expected [8] = '{0, 1, 2, 3, 4, 29, 28, 27};
++  int        set_a = 4 * 400 + bank_a;
++  bit [43:0] chain_line;
++  sf_request waiting [30];
++  sf_request order [$];
++  longint    first;
++  clk_reset_begin();
++  cycles(10);
++  @(negedge clk);
++  rst_n = 1;
++  release_cycle = mesh.cycle;
++
++  // Requests in entry order
++  waiting[0] = issue(RD_SHARED, 0, address(set_a, new_region(), 0));
++  for (int e = 1; e < 5; e++)
++    waiting[e] = issue(RD_SHARED, e, address(4 * (400 + e) + sweep_banks[e], new_region(), 0));
++  chain_line = waiting[1].addr;
++  for (int e = 5; e < 27; e++)
++    waiting[e] = issue(IO_READ, e % 8, chain_line);
++  waiting[27] = issue(RD_SHARED, 27, address(set_a, new_region(), 0));
++  waiting[28] = issue(RD_SHARED, 28, address(4 * 428 + bank_x, new_region(), 0));
++  waiting[29] = issue(RD_SHARED, 29, address(4 * 429 + bank_y, new_region(), 0));
++  wait_link(20);
++  wait_ahb_ready();
++  wait_power(PWR_ON, 3000);
++  foreach (waiting[e])
++    wait_done(waiting[e], 3000);
++  drain(3000);
++
++  // First outputs of the entries that start on the first seven edges, and of entry 27
++  foreach (expected[i])
++    order.push_back(waiting[expected[i]]);
++  order.sort(r) with (r.first_cycle >= 0 ? r.first_cycle : r.done_cycle);
++  first = order[0].first_cycle >= 0 ? order[0].first_cycle : order[0].done_cycle;
++  foreach (waiting[e])
++    check(waiting[e].accept_cycle < first - 8,
++          $sformatf("round robin park: entry %0d accepted at cycle %0d, after the first start", e, waiting[e].accept_cycle));
++  foreach (expected[i])
++    check(order[i] == waiting[expected[i]],
++          $sformatf("round robin park: output %0d after the reset in banks from %0d is %s, not entry %0d",
++                    i, bank, order[i].name(), expected[i]));
++  for (int i = 0; i < 7; i++) begin
++    longint seen = waiting[expected[i]].first_cycle >= 0 ? waiting[expected[i]].first_cycle : waiting[expected[i]].done_cycle;
++    check(seen == first + i, $sformatf("round robin park: entry %0d in banks from %0d shows its output at cycle %0d, expected %0d",
++                                       expected[i], bank, seen, first + i));
++  end
++  $display("hazards: round robin park, banks from %0d, entries 28 and 27 output at cycles %0d and %0d", bank,
++           waiting[28].done_cycle, waiting[27].done_cycle);
++endtask
++
++// Round robin on the edge after a start to an entry's own set. Counting
++// edges from the first start after the reset, entries 0 to 5 start on edges
++// 0 to 5 in banks Y, X, Y, X, Y and A, and entries 6 to 26 wait behind entry
++// 2 on its line. Entry 27 shares the set of entry 5, entry 28 that of entry
++// 1, entry 29 is alone in bank Z and entry 30 in bank A. At edge 6 entry 29
++// starts. The search passes entry 27, which counts as held back by its bank
++// alone on the edge after the start to its set, and entry 28, whose set is
++// still in flight, so it stops at entry 27. At edge 7 entry 28 is the first
++// eligible entry from there, and entry 30 follows once bank A is free.
++task automatic round_robin_set_edge_trial(int bank);
++  int        bank_a = bank;
++  int        bank_x = (bank + 1) % 4;
++  int        bank_y = (bank + 2) % 4;
++  int        bank_z = (bank + 3) % 4;
++  int        banks [6] = '{bank_y, bank_x, bank_y, bank_x, bank_y, bank_a};
++  int        expected [9] = '{0, 1, 2, 3, 4, 5, 29, 28, 30};
++  bit [43:0] chain_line;
++  sf_request waiting [31];
++  sf_request order [$];
++  clk_reset_begin();
++  cycles(10);
++  @(negedge clk);
++  rst_n = 1;
++  release_cycle = mesh.cycle;
++
++  // Requests in entry order
++  for (int e = 0; e < 6; e++)
++    waiting[e] = issue(RD_SHARED, e, address(4 * (500 + e) + banks[e], new_region(), 0));
++  chain_line = waiting[2].addr;
++  for (int e = 6; e < 27; e++)
++    waiting[e] = issue(IO_READ, e % 8, chain_line);
++  waiting[27] = issue(RD_SHARED, 27, address(4 * 505 + bank_a, new_region(), 0));
++  waiting[28] = issue(RD_SHARED, 28, address(4 * 501 + bank_x, new_region(), 0));
++  waiting[29] = issue(RD_SHARED, 29, address(4 * 529 + bank_z, new_region(), 0));
++  waiting[30] = issue(RD_SHARED, 30, address(4 * 530 + bank_a, new_region(), 0));
++  wait_link(20);
++  wait_ahb_ready();
++  wait_power(PWR_ON, 3000);
++  foreach (waiting[e])
++    wait_done(waiting[e], 3000);
++  drain(3000);
++
++  foreach (expected[i])
++    order.push_back(waiting[expected[i]]);
++  order.sort(r) with (r.first_cycle >= 0 ? r.first_cycle : r.done_cycle);
++  foreach (expected[i])
++    check(order[i] == waiting[expected[i]],
++          $sformatf("round robin set edge: output %0d after the reset in banks from %0d is %s, not entry %0d",
++                    i, bank, order[i].name(), expected[i]));
++  $display("hazards: round robin set edge, banks from %0d, entries 28 and 30 output at cycles %0d and %0d", bank,
++           waiting[28].done_cycle, waiting[30].done_cycle);
++endtask
++
+ task automatic run_hazards();
+   watchdog_cycles = 60000;
+   agents.delay_low = 2;
+@@ -1591,6 +1859,10 @@
+     round_robin_trial(bank);
+   for (int bank = 0; bank < 4; bank++)
+     round_robin_own_bank_trial(bank);
++  for (int bank = 0; bank < 4; bank++)
++    round_robin_park_trial(bank);
++  for (int bank = 0; bank < 4; bank++)
++    round_robin_set_edge_trial(bank);
+   check_counters("hazards after the round robin trials");
+ endtask
+ 
