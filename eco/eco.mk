@@ -138,10 +138,15 @@ eco-frozen-update: $(ECO_DIR)/frozen.toml
 # Pictures
 # ----------------------------------------------------------------------
 
-$(ECO_LAYOUT_DIR)/patch_area.png: $(ECO_LAYOUT_DIR)/6_eco.odb eco/picture_patch.tcl
-	env QT_QPA_PLATFORM=offscreen DEF=$(ECO_LAYOUT_DIR)/6_eco.def IMAGE=$@ BLOCK_LEFS=$(BANK_LEF) PATCH_PATTERN='eco_1_1_*' \
-	  $(OPENROAD) -exit -no_splash eco/picture_patch.tcl > $(ECO_LAYOUT_DIR)/picture_patch.log 2>&1 \
-	  || { tail -n 5 $(ECO_LAYOUT_DIR)/picture_patch.log; exit 1; }
+# The router's picture can't mark single cells, so the close-up of the
+# patch is drawn from both DEFs
+ECO_MAP_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+               $(wildcard $(PLATFORM_DIR)/lef/fakeregfile_*.lef) $(BANK_LEF)
+
+$(ECO_LAYOUT_DIR)/patch_area.png: $(ECO_LAYOUT_DIR)/6_eco.odb eco/patch_map.py
+	python3 eco/patch_map.py --start $(TOP_LAYOUT_DIR)/5_final.def --final $(ECO_LAYOUT_DIR)/6_eco.def \
+	  --lef $(ECO_MAP_LEFS) --out $(ECO_LAYOUT_DIR)/patch_area.svg
+	convert $(ECO_LAYOUT_DIR)/patch_area.svg $@
 
 .PHONY: pictures-eco
 pictures-eco: $(ECO_LAYOUT_DIR)/6_eco.png $(ECO_LAYOUT_DIR)/patch_area.png
