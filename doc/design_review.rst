@@ -13,7 +13,7 @@ The plan was worked through concrete failing cases before design work
 began (DR-01 to DR-12), and again after its fixes had changed the
 architecture (DR-13 to DR-18). The first full sign-off of both levels and
 a review of its tests and records gave DR-19 to DR-27. The open items of
-release 1.0 and the work of release 1.1 gave DR-28 to DR-34. Each fault found is listed in the table
+release 1.0 and the work of release 1.1 gave DR-28 to DR-35. Each fault found is listed in the table
 below with its severity, its fix and the test or run that covers it. Runs
 named ``test=...`` are runs of the top-level testbench, as the sign-off
 bench stage (``signoff run --only bench``) makes them. A fault is closed
@@ -414,4 +414,16 @@ Check section of the IAPETUS-SF Implementation Plan.
        bank's spacing cover the first, which keeps the bound of 31 starts.
        Section 3.5 now says so, and the RTL is unchanged.
      - ``test=hazards`` (round-robin set-edge trial)
+     - closed
+   * - DR-35
+     - A partition mutant (way 2 left out of the tie-break that picks the
+       oldest way for way 4) survived release 1.0's bench and was not
+       listed. With ways 2 and 4 both oldest, both regions are merged into
+       one coarse entry, and lines of both then miss.
+     - low
+     - None needed in the design. A directed case fills one set so that
+       ways 0 to 4 tie at the oldest age and checks, from section 3.3,
+       that only way 2's region is merged. The partition's sign-off keeps
+       release 1.0's bench, so its own draw still counts the mutant.
+     - ``test=latency`` (victim tie trial, fails on the mutant, run by hand)
      - closed

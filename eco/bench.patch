@@ -1,7 +1,59 @@
 diff -ruN a/tb/sf_tb_runs.svh b/tb/sf_tb_runs.svh
 --- a/tb/sf_tb_runs.svh
 +++ b/tb/sf_tb_runs.svh
-@@ -813,10 +813,62 @@
+@@ -313,6 +313,43 @@
+   probe(21, address(s, merged, 1));
+ endtask
+ 
++// Ways 0, 1 and 3 hold the requester's region, and ways 2 and 4 of two
++// other regions tie at age 3, so only the region of way 2 is merged and
++// the region of way 4 stays precise.
++task automatic victim_tie_trial(int s);
++  int        own = new_region();
++  int        first = new_region();
++  int        second = new_region();
++  int        young = new_region();
++  sf_request merged, kept, placed;
++  serial(RD_SHARED, 1, address(s, own, 0));
++  serial(RD_SHARED, 1, address(s, own, 1));
++  serial(RD_SHARED, 5, address(s, first, 0));
++  serial(RD_SHARED, 1, address(s, own, 2));
++  serial(RD_SHARED, 9, address(s, second, 0));
++  for (int l = 0; l < 3; l++)
++    serial(RD_SHARED, 13, address(s, young, l));
++  serial(RD_SHARED, 2, address(s, own, 3));
++
++  merged = issue(RD_UNIQUE, 20, address(s, first, 0));
++  wait_done(merged, 2000);
++  check(merged.seen_groups == 8'b0000_0010 && merged.seen_agents == 0,
++        $sformatf("victim tie in set %0d: read of way 2's line snoops groups %b and agents %h, expected group 1 alone",
++                  s, merged.seen_groups, merged.seen_agents));
++
++  kept = issue(RD_UNIQUE, 21, address(s, second, 0));
++  wait_done(kept, 2000);
++  check(kept.seen_agents == 32'h200 && kept.seen_groups == 0,
++        $sformatf("victim tie in set %0d: read of way 4's line snoops agents %h and groups %b, expected agent 9 alone",
++                  s, kept.seen_agents, kept.seen_groups));
++
++  placed = issue(RD_UNIQUE, 22, address(s, own, 3));
++  wait_done(placed, 2000);
++  check(placed.seen_agents == 32'h4 && placed.seen_groups == 0,
++        $sformatf("victim tie in set %0d: read of the new line snoops agents %h and groups %b, expected agent 2 alone",
++                  s, placed.seen_agents, placed.seen_groups));
++endtask
++
+ // An EVICT removes exactly its own agent from a way that agent 6 shares,
+ // with a different agent in each way
+ task automatic evict_trial(int s);
+@@ -332,6 +369,7 @@
+     own_merge_trial(fresh_set(bank));
+     victim_age_trial(fresh_set(bank));
+     victim_lowest_trial(fresh_set(bank));
++    victim_tie_trial(fresh_set(bank));
+     evict_trial(fresh_set(bank));
+   end
+   drain(2000);
+@@ -813,10 +851,62 @@
    wait_power(PWR_ON, 3000);
  endtask
  
@@ -66,7 +118,7 @@ diff -ruN a/tb/sf_tb_runs.svh b/tb/sf_tb_runs.svh
  task automatic inflight_loss_trial(int bank, int offset, output int outcome);
    bit [43:0] line = address(640 + bank, new_region(), 5);
    bit [31:0] lookups_before, lookups_after;
-@@ -854,8 +906,9 @@
+@@ -854,8 +944,9 @@
    reg_expect(REG_PWR_STATUS, {27'd0, 2'b00, PWR_FAILED}, 32'h1F, $sformatf("bank %0d offset %0d: state after the loss", bank, offset));
    reg_expect(REG_ERR_STATUS, 32'd1, 32'd1, $sformatf("bank %0d offset %0d: PWR_LOST after the loss", bank, offset));
    started = lookups_after - lookups_before == 1;
@@ -78,7 +130,7 @@ diff -ruN a/tb/sf_tb_runs.svh b/tb/sf_tb_runs.svh
    if (r.evaluated) begin
      outcome = 2;
      check(started && r.completed, $sformatf("bank %0d offset %0d: %s snooped but %s", bank, offset, r.name(),
-@@ -997,6 +1050,101 @@
+@@ -997,6 +1088,101 @@
    check(stopping_waited != 0, "no I/O read accepted before a loss in STOPPING was held");
  endtask
  
@@ -180,7 +232,7 @@ diff -ruN a/tb/sf_tb_runs.svh b/tb/sf_tb_runs.svh
  task automatic run_pwr_lost();
    sf_request had_result [$];
    longint    failed;
-@@ -1053,8 +1201,11 @@
+@@ -1053,8 +1239,11 @@
    end
    wait_power(PWR_ON, 3000);
    reg_expect(REG_ERR_STATUS, 32'd0, 32'h7, "ERR_STATUS after the reset");
@@ -192,7 +244,7 @@ diff -ruN a/tb/sf_tb_runs.svh b/tb/sf_tb_runs.svh
    make_pool(4, 3, 4, 500);
    traffic_on = 1;
    fork
-@@ -1570,6 +1721,123 @@
+@@ -1570,6 +1759,123 @@
             bank, passed, after_own, waiting[15].done_cycle, waiting[16].done_cycle);
  endtask
  
@@ -316,7 +368,7 @@ diff -ruN a/tb/sf_tb_runs.svh b/tb/sf_tb_runs.svh
  task automatic run_hazards();
    watchdog_cycles = 60000;
    agents.delay_low = 2;
-@@ -1591,6 +1859,10 @@
+@@ -1591,6 +1897,10 @@
      round_robin_trial(bank);
    for (int bank = 0; bank < 4; bank++)
      round_robin_own_bank_trial(bank);
