@@ -13,7 +13,7 @@ iapetus_sf,power_mw,139.428
 iapetus_sf,setup_slack_ns,0.052101
 iapetus_sf,synth_cells,22358
 iapetus_sf,timed_endpoints,34931
-iapetus_sf,wire_length_um,248186
+iapetus_sf,wire_length_um,253814
 sf_bank,bench_lookups_per_kcycle,941
 sf_bank,bench_uncontended_latency_cycles,8
 sf_bank,cell_area_um2,1434.21
