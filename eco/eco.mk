@@ -3,10 +3,11 @@
 # ----------------------------------------------------------------------
 
 # Included by the Makefile after flow.mk, before the own checks and the
-# hand-off, which take the top's final layout from TOP_FINAL. The frozen RTL, bench and flow
-# build release 1.0's layout unchanged. This file applies the ECO's
-# patches to a copy of the sources, synthesizes that copy, and patches
-# the routed 1.0 top with the changed cones and the spare cells.
+# hand-off, which take the top's final layout from TOP_FINAL. The frozen
+# RTL, bench and flow build release 1.0's layout unchanged. This file
+# applies the ECO's patches to a copy of the sources, synthesizes that
+# copy, and patches the routed 1.0 top with the changed cones and the
+# spare cells.
 
 ECO_DIR        := $(BUILD_DIR)/eco
 ECO_SRC        := $(ECO_DIR)/src
@@ -17,8 +18,9 @@ ECO_TOP_RTL    := $(addprefix $(ECO_SRC)/,$(TOP_RTL))
 ECO_GDS        := $(ECO_LAYOUT_DIR)/iapetus_sf.gds
 
 # Release 1.1's top is the ECO stage's database, written in its folder
-TOP_FINAL      := $(ECO_LAYOUT_DIR)/6_eco
-TOP_FINAL_GDS  := $(ECO_GDS)
+TOP_FINAL       := $(ECO_LAYOUT_DIR)/6_eco
+TOP_FINAL_GDS   := $(ECO_GDS)
+TOP_FINAL_SYNTH := $(ECO_NETLIST)
 
 # SHA-256 of release 1.0's final top DEF, from its sign-off runs
 RELEASE_1_0_TOP_DEF_SHA256 ?= $(shell cat eco/release_1.0_top_def.sha256)
@@ -93,7 +95,8 @@ $(ECO_PATCH): $(TOP_NETLIST) $(ECO_NETLIST) eco/cone_patch.py
 	python3 eco/cone_patch.py --old $(TOP_NETLIST) --new $(ECO_NETLIST) --liberty $(ECO_CELL_LIBS) \
 	  --modules $(ECO_MODULES) --tcl $@ --report $(ECO_DIR)/patch.rpt
 
-$(ECO_LAYOUT_DIR)/6_eco.odb: $(STAMP_DIR)/iapetus_sf_functional_eco.sha256 $(ECO_DIR)/start.pass
+# The start's check runs first, and the stamp follows its content
+$(ECO_LAYOUT_DIR)/6_eco.odb: $(STAMP_DIR)/iapetus_sf_functional_eco.sha256 | $(ECO_DIR)/start.pass
 	mkdir -p $(@D)
 	env BLOCK=iapetus_sf BUILD_DIR=$(ECO_LAYOUT_DIR) START_DB=$(ECO_START) PATCH_TCL=$(ECO_PATCH) BANK_VIEWS_DIR=$(BANK_VIEWS_DIR) \
 	  $(call layout,eco/functional.tcl,$(ECO_LAYOUT_DIR)/functional.log)

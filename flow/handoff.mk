@@ -180,8 +180,9 @@ $(HANDOFF_READBACK)/iapetus_sf_lef.pass: $(HANDOFF_VIEWS)/iapetus_sf.lef $(HANDO
 
 # Both proofs hold scan_en at 0 and leave the stitched scan outputs out.
 # The partition's proof runs as the placed one does, on the hand-off netlist.
-# The top's reference is the synthesis reference with scan_out made a
-# wire, where the RTL ties the top's own chains low. The checker needs
+# The top's reference is the reference of the synthesis of its final RTL
+# (release 1.1's patched copy) with scan_out made a wire, where the RTL
+# ties the top's own chains low. The checker needs
 # its jobs in the synthesis folder, so the verdicts are copied here.
 $(HANDOFF_READBACK)/sf_bank_netlist.pass: $(HANDOFF_VIEWS)/sf_bank.v $(BANK_NETLIST)
 	@mkdir -p $(@D)
@@ -200,11 +201,11 @@ $(HANDOFF_TOP_PROOF): LEVEL_CLOCKS       = $(TOP_CLOCKS)
 $(HANDOFF_TOP_PROOF): LEVEL_LIBS         = $(TOP_FLOP_LIBS) $(BANK_LIB)
 $(HANDOFF_TOP_PROOF): LEVEL_CONSTANTS    = scan_en: 0
 $(HANDOFF_TOP_PROOF): LEVEL_REMOVE_PORTS = scan_out
-$(HANDOFF_TOP_PROOF): $(HANDOFF_VIEWS)/iapetus_sf.v $(TOP_NETLIST)
+$(HANDOFF_TOP_PROOF): $(HANDOFF_VIEWS)/iapetus_sf.v $(TOP_FINAL_SYNTH)
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	$(remove_ports) $(SYNTH_DIR)/iapetus_sf/reference.v | perl -ne 'print unless /^\s*wire\b/ && $$seen{s/^\s+//r}++' > $(@D)/reference.v
-	cp $(SYNTH_DIR)/iapetus_sf/reference.v.boxes $(@D)/
+	$(remove_ports) $(dir $(TOP_FINAL_SYNTH))reference.v | perl -ne 'print unless /^\s*wire\b/ && $$seen{s/^\s+//r}++' > $(@D)/reference.v
+	cp $(dir $(TOP_FINAL_SYNTH))reference.v.boxes $(@D)/
 	$(prove)
 
 $(HANDOFF_READBACK)/iapetus_sf_netlist.pass: $(HANDOFF_TOP_PROOF)
