@@ -122,6 +122,10 @@ BANK_CANDIDATE ?= $(BANK_NETLIST)
 TOP_CANDIDATE  ?= $(TOP_NETLIST)
 EQUIV_WALL_S   ?= 3600
 
+# The checker pairs registers with the help of a synthesis run's stages,
+# those of LEVEL_HINTS (a folder under the synthesis folder) or else of
+# the level's own synthesis.
+
 # Copy of a netlist in which the ports of LEVEL_REMOVE_PORTS become wires
 remove_ports = perl -0pe 's/^(module\s+\w+\s*\()(.*?)(\);)/$$1 . join(",", grep { !m{^\s*($(subst $(space),|,$(LEVEL_REMOVE_PORTS)))\s*$$} } split(m{,}, $$2)) . $$3/mse; \
                           s/^\s*output\s+(\[[^\]]*\]\s*)?($(subst $(space),|,$(LEVEL_REMOVE_PORTS)))\s*;/ wire $$1$$2;/mg'
@@ -141,7 +145,7 @@ define prove
 	  "clock: [$(subst $(space),$(comma) ,$(foreach clock,$(LEVEL_CLOCKS),'$(clock)'))]" \
 	  $(if $(word 2,$(LEVEL_CLOCKS)),"control_rule: off") \
 	  $(if $(LEVEL_CONSTANTS),"constants: {$(LEVEL_CONSTANTS)}") \
-	  "hints: ['$(LEVEL_TOP)/stages']" \
+	  "hints: ['$(or $(LEVEL_HINTS),$(LEVEL_TOP))/stages']" \
 	  "threads: $(TOOL_THREADS)" \
 	  "budget_wall_s: $(EQUIV_WALL_S)" \
 	  "report_json: '$(EQUIV_JOB)/equiv.json'" \
