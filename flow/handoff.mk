@@ -201,6 +201,7 @@ $(HANDOFF_TOP_PROOF): LEVEL_CLOCKS       = $(TOP_CLOCKS)
 $(HANDOFF_TOP_PROOF): LEVEL_LIBS         = $(TOP_FLOP_LIBS) $(BANK_LIB)
 $(HANDOFF_TOP_PROOF): LEVEL_CONSTANTS    = scan_en: 0
 $(HANDOFF_TOP_PROOF): LEVEL_REMOVE_PORTS = scan_out
+$(HANDOFF_TOP_PROOF): LEVEL_HINTS        = $(notdir $(patsubst %/,%,$(dir $(TOP_FINAL_SYNTH))))
 $(HANDOFF_TOP_PROOF): $(HANDOFF_VIEWS)/iapetus_sf.v $(TOP_FINAL_SYNTH)
 	rm -rf $(@D)
 	mkdir -p $(@D)
