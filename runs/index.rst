@@ -21,7 +21,10 @@ nothing because its parasitics could not be read, and its DRC column
 counts the sign-off router check's end-of-line and short markers. Run 1
 left no area in its report. Run 11 ran only the netlist simulation and
 crossing checks, and run 14 gives the partition's ECO stage as committed,
-with its scratch cases in its record.
+with its scratch cases in its record. Run 17 built release 1.0's commit
+from an empty build folder and was judged by its final DEF alone. Run
+18's figures are the router's report of the routed top, and run 19's ECO
+row the ECO stage's own report of the whole top.
 
 ==== ========== ========================= =========== ======== ======= ======== ======== ===== ========
 Run  Level      Change                    Stage       WNS ps   TNS ps  Hold ps  Overflow DRC   Area um2
@@ -44,6 +47,12 @@ Run  Level      Change                    Stage       WNS ps   TNS ps  Hold ps  
 15   iapetus_sf Whole run, recorded       sign-off    +52      0       +13      0        0     4,455
 16   sf_bank    Release, clean checkout   sign-off    +149     0       +16      0        0     1,434
 16   iapetus_sf Release, clean checkout   sign-off    +52      0       +13      0        0     4,455
+17   iapetus_sf 1.0 commit, empty build   route
+18   iapetus_sf Build order, make -j4     route       +19      0       +11      0        0
+19   iapetus_sf Functional ECO and spares eco         +41      0       +13      0        0
+19   iapetus_sf As the ECO stage          sign-off    +51      0       +13      0        0     4,500
+20   sf_bank    Release 1.1, clean        sign-off    +149     0       +16      0        0     1,434
+20   iapetus_sf Release 1.1, clean        sign-off    +51      0       +13      0        0     4,500
 ==== ========== ========================= =========== ======== ======= ======== ======== ===== ========
 
 2 Records
@@ -62,27 +71,28 @@ Record                     Subject
 06_top_clock_estimate.rst  Runs 12 and 13, top placement estimate and boundary skew
 07_eco_stage.rst           Run 14, the ECO stage
 08_release.rst             Runs 15 and 16, whole runs and release 1.0
+09_release_1_1.rst         Runs 17 to 20, functional ECO and release 1.1
 ========================== ==================================================
 
 3 Last Sign-off Runs
 ====================
 
-The verdicts of the release run (run 16, ``make signoff
-SIGNOFF_FLAGS=--release`` from a clean checkout of commit 14db1d6) are
-quoted below. The clean checkout has no copy of the locked limits beside
-it, so lock is not applicable there. ``signoff lock`` passes in the
-project's own tree.
+The verdicts of the release run of release 1.1 (run 20, ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout of commit ba084d8 beside
+the locked limits) are quoted below.
 
 ::
 
     signoff run -j 4 signoff/sf_bank.toml --release --out build/signoff/sf_bank
+    PASS  lock         2 of 2 items passed, 0 s
     PASS  record       16 of 16 items passed, 0 s
-    SIGNOFF PASS sf_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sf_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-    signoff run -j 4 signoff/iapetus_sf.toml --release --out build/signoff/iapetus_sf
-    PASS  drc          3 of 3 items passed, 3756 s
+    signoff run -j 4 signoff/iapetus_sf_eco.toml --release --out build/signoff/iapetus_sf
+    PASS  frozen       7 of 7 items passed, 166 s
+    PASS  drc          3 of 3 items passed, 3060 s
             note: the deck ran on 154 of the die's 768 windows; --seed draws others
     PASS  levels       1 of 1 items passed, 0 s
-    PASS  goals        4 of 4 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
     PASS  record       17 of 17 items passed, 0 s
-    SIGNOFF PASS iapetus_sf: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS iapetus_sf: 31 passed; not applicable: antenna, rebuilt, faults
