@@ -20,11 +20,13 @@ cache is flushed, and the rest of the block stays on ``VDD``. Ports,
 registers and sequences are specified in the IAPETUS-SF Interface
 Specification, and this document does not repeat them.
 
+This document describes release 1.1, which is release 1.0 with a
+functional ECO on the top (the ``LOOKUPS`` count) and spare cells. The
+partitions, the pins, the die and the clock tree are release 1.0's.
 Figures marked *hand-off run* come from ``make handoff`` and ``make
-netlist-sims`` on both levels built from commit 5d3edf6. Figures marked
-with a run number come from that run in the IAPETUS-SF Run Records. The
-final DEF of each level in the hand-off run has the same SHA-256 as in
-runs 15 and 16, the runs that sign release 1.0 off.
+netlist-sims`` in the checkout of the release run of release 1.1 (run 20),
+after its ``make signoff``. Figures marked with a run number come from
+that run in the IAPETUS-SF Run Records.
 
 2 Pins and Abutment
 ===================
@@ -79,8 +81,8 @@ arrival, and the spread is that of the mean arrivals. The mesh ports have
 ======== ======== ======= ============== ============= =============
 Ports    Clock    Corner  Insertion (ps) Mean (ps)     Spread (ps)
 ======== ======== ======= ============== ============= =============
-Mesh     ``clk``  slow    255.1 to 391.3 350.7         85.6
-Mesh     ``clk``  typical 179.9 to 276.3 248.0         61.7
+Mesh     ``clk``  slow    255.1 to 391.4 350.7         85.7
+Mesh     ``clk``  typical 179.9 to 276.4 248.0         61.8
 Mesh     ``clk``  fast    138.0 to 211.9 190.5         48.0
 AHB-Lite ``hclk`` slow    57.1 to 70.5   63.7          1.0
 AHB-Lite ``hclk`` typical 40.2 to 49.4   44.7          0.9
@@ -288,12 +290,12 @@ views only, so every figure in it is an estimate.
 ============================================= ============= =============================================
 Figure                                        Value         Run
 ============================================= ============= =============================================
-Partition at the sustained workload           29.38 mW      Run 15, sign-off of ``sf_bank``
-Block at the sustained workload               139.4 mW      Run 15, sign-off of ``iapetus_sf``
-Idle standard-cell power against full load    7.1%          Run 15, ``make own-power``
-Static IR drop in a partition                 0.30%         Run 15, sign-off of ``sf_bank``
-Static IR drop at the top on ``VDD``, ``VSS`` 1.45%, 1.56%  Run 15, sign-off of ``iapetus_sf``
-Static IR drop of ``VDD_SF`` at the top       1.39%         Run 15, sign-off of ``iapetus_sf``
+Partition at the sustained workload           29.38 mW      Run 20, sign-off of ``sf_bank``
+Block at the sustained workload               139.5 mW      Run 20, sign-off of ``iapetus_sf``
+Idle standard-cell power against full load    7.1%          Run 20, ``make own-power``
+Static IR drop in a partition                 0.30%         Run 20, sign-off of ``sf_bank``
+Static IR drop at the top on ``VDD``, ``VSS`` 1.45%, 1.56%  Run 20, sign-off of ``iapetus_sf``
+Static IR drop of ``VDD_SF`` at the top       1.39%         Run 20, sign-off of ``iapetus_sf``
 ============================================= ============= =============================================
 
 The block's figure counts each partition at its own run's power. Idle
@@ -430,7 +432,7 @@ Sign-off's own figures, from its own extraction, stand for the limits.
 ============== ========== ============= ========== ========= ============ =========
 Level          Setup slow Setup typical Setup fast Hold slow Hold typical Hold fast
 ============== ========== ============= ========== ========= ============ =========
-``iapetus_sf`` +42.9 ps   +285.8 ps     +358.8 ps  +31.1 ps  +21.4 ps     +12.9 ps
+``iapetus_sf`` +41.2 ps   +274.1 ps     +344.6 ps  +31.1 ps  +21.4 ps     +12.9 ps
 ``sf_bank``    +135.7 ps  +442.1 ps     +537.1 ps  +35.9 ps  +24.7 ps     +16.4 ps
 ============== ========== ============= ========== ========= ============ =========
 
@@ -486,6 +488,80 @@ off, which the RTL inside the rail model does and a netlist without
 supply pins cannot. Registers that the reset does not clear, and registers
 between a loss of the rail and the following reset, are counted and not
 judged (0 and 166 in the hand-off run).
+
+8.4 Spare cells
+---------------
+
+Release 1.1's ECO stage places 32 clusters of spare cells over the rows of
+the strip and of the two horizontal channels, for later changes in metal
+alone. The central channel has no row wide enough for a cluster. Each
+cluster holds one cell of each kind in the table below and two
+``TIELOx1_ASAP7_75t_R`` cells that tie every input low, the flop's clock,
+scan input and scan enable included, so that no spare joins a clock tree
+or a scan chain. The outputs are left open. The kit has no multiplexer
+cell, so ``AO22x1`` with the cluster's inverter stands for one. The
+combinational spares and the ties are marked do-not-touch in the database.
+
+============ ======================= ============ ==========
+Kind         Cell                    In a cluster In the top
+============ ======================= ============ ==========
+Inverter     ``INVx2_ASAP7_75t_R``   1            32
+NAND         ``NAND2x1_ASAP7_75t_R`` 1            32
+NOR          ``NOR2x1_ASAP7_75t_R``  1            32
+AOI          ``AOI21x1_ASAP7_75t_R`` 1            32
+OAI          ``OAI21x1_ASAP7_75t_R`` 1            32
+AOI          ``AOI22x1_ASAP7_75t_R`` 1            32
+OAI          ``OAI22x1_ASAP7_75t_R`` 1            32
+Multiplexer  ``AO22x1_ASAP7_75t_R``  1            32
+Scan flop    ``SDFHx1_ASAP7_75t_R``  1            32
+Tie low      ``TIELOx1_ASAP7_75t_R`` 2            64
+============ ======================= ============ ==========
+
+The 288 spares are 1.0% of the top's 28,378 logic cells. Their leakage is
+0.31 uW at SS, under 0.1% of the top's standard-cell leakage, and the idle
+power check gives 7.1% with them, as release 1.0 did (run 20). The
+clusters are named ``spare_NN_KIND`` and lie at the places in the table
+below, each given as the centre of its cells and their spread. The table
+is printed by ``eco/spare_table.py`` from the spare report of the ECO
+stage (``build/eco/iapetus_sf/reports/6_eco_spares.rpt``), which lists
+every cell.
+
+======= ======== ======== ============
+Cluster x (um)   y (um)   Spread (um) 
+======= ======== ======== ============
+ 1           5.2    137.7   1.1 x  0.8
+ 2         229.2    317.9   1.6 x  0.5
+ 3         189.2    137.7   1.1 x  0.8
+ 4          45.2    317.9   1.5 x  0.5
+ 5         137.1    278.7   2.1 x  1.4
+ 6          97.2    137.7   1.1 x  0.8
+ 7           5.1    278.4   1.3 x  1.4
+ 8         193.2    278.6   1.6 x  1.1
+ 9         101.2    317.8   1.6 x  0.5
+10         165.2    317.9   1.6 x  0.5
+11          73.2    278.6   1.1 x  0.8
+12          49.2    137.7   1.1 x  0.8
+13         141.4    137.6   2.6 x  1.1
+14         229.2    137.7   1.1 x  0.8
+15           5.2    317.9   1.6 x  0.5
+16         229.2    281.8   1.1 x  0.8
+17          37.4    285.0   2.0 x  1.6
+18         105.1    285.0   1.8 x  1.9
+19         133.0    314.4   2.3 x  1.3
+20         197.2    314.8   1.1 x  0.8
+21         165.1    285.1   1.4 x  1.1
+22          72.9    314.6   2.7 x  2.4
+23         165.2    137.7   1.1 x  0.8
+24          73.3    137.7   1.1 x  0.8
+25         122.8    296.4   1.9 x  1.4
+26          25.2    314.8   1.1 x  0.8
+27         211.2    290.7   1.1 x  0.8
+28          25.2    137.7   1.1 x  0.8
+29         116.9    137.6   1.8 x  1.1
+30         209.2    137.7   1.1 x  0.8
+31          53.0    278.6   2.1 x  1.6
+32         215.2    309.1   1.1 x  0.8
+======= ======== ======== ============
 
 9 Open Items
 ============
