@@ -13,6 +13,11 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 COMMON_RTL := $(wildcard rtl/common/*.v)
 MODEL_RTL  := $(wildcard rtl/models/*.v)
+
+# A speed grade builds in a folder of its own, from its own settings
+ifdef GRADE
+include grade_$(GRADE)/grade.mk
+endif
 BANK_RTL   ?= $(wildcard rtl/bank/*.v) $(COMMON_RTL)
 TOP_RTL    ?= $(wildcard rtl/top/*.v) $(BANK_RTL)
 
@@ -89,7 +94,12 @@ CI_FUNCTION ?= lock,design,bench,mutants,coverage
 
 # Each level runs in a target of its own, so that under make -k a failure
 # at one level leaves the other reported
-ci: ci-bank-place ci-early ci-function tests
+ci: ci-bank-place ci-early ci-function tests ci-early-1g
+
+# The 1 GHz grade's levels, placed and synthesized in its own folder
+.PHONY: ci-early-1g
+ci-early-1g:
+	$(MAKE) GRADE=1g ci-early
 
 ci-early: ci-early-bank ci-early-top
 
@@ -99,13 +109,18 @@ ci-function: ci-function-bank ci-function-top
 # and proved equal to the RTL
 ci-bank-place: place-bank check-floorplan-bank equiv-place-bank
 
+# Configurations of the early checks: release 1.1's levels, or a speed
+# grade's
+EARLY_BANK ?= sf_bank
+EARLY_TOP  ?= iapetus_sf
+
 ci-early-bank: $(BANK_LAYOUT_DIR)/2_place.odb
-	$(SIGNOFF) run -j $(TOOL_THREADS) signoff/sf_bank.toml --early $(BANK_LAYOUT_DIR)/2_place.def --out $(CI_DIR)/ci_sf_bank_early
+	$(SIGNOFF) run -j $(TOOL_THREADS) signoff/$(EARLY_BANK).toml --early $(BANK_LAYOUT_DIR)/2_place.def --out $(CI_DIR)/ci_$(EARLY_BANK)_early
 
 # The top goes in as synthesized, with the bank a black box that has no
 # timing view yet
 ci-early-top: $(TOP_EARLY_NETLIST)
-	$(SIGNOFF) run -j $(TOOL_THREADS) signoff/iapetus_sf.toml --early $(TOP_EARLY_NETLIST) --out $(CI_DIR)/ci_iapetus_sf_early
+	$(SIGNOFF) run -j $(TOOL_THREADS) signoff/$(EARLY_TOP).toml --early $(TOP_EARLY_NETLIST) --out $(CI_DIR)/ci_$(EARLY_TOP)_early
 
 ci-function-bank:
 	$(SIGNOFF) run -j $(TOOL_THREADS) signoff/sf_bank.toml --only $(CI_FUNCTION) --out $(CI_DIR)/ci_sf_bank
@@ -168,15 +183,39 @@ SIGNOFF_FLAGS ?=
 # Every level from its sources to GDS, then the sign-off command at each
 # level, the partition first, and the project's own checks. Release 1.1's
 # top is release 1.0's layout, rebuilt from the frozen files, with the
-# ECO stage on it, and is signed off by its own configuration.
+# ECO stage on it, and is signed off by its own configuration. Both final
+# DEFs must keep release 1.1's SHA-256.
 signoff: signoff-bank signoff-top
 	$(MAKE) own-checks
+	sha256sum -c eco/release_1.1_defs.sha256
 
 signoff-bank: layout-bank views-bank gds-bank check-floorplan-bank
 	$(SIGNOFF) run -j $(TOOL_THREADS) signoff/sf_bank.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/sf_bank
 
 signoff-top: signoff-bank eco-start layout-eco gds-eco eco-frozen check-clamps-top bumps-top
 	$(SIGNOFF) run -j $(TOOL_THREADS) signoff/iapetus_sf_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/iapetus_sf
+
+# ----------------------------------------------------------------------
+# 1 GHz speed grade
+# ----------------------------------------------------------------------
+
+# Release 1.1's function laid out afresh at 1000 ps, in build/1g, with
+# its own configurations (grade_1g/grade.mk)
+.PHONY: signoff-1g handoff-1g abstract-1g
+
+signoff-1g:
+	$(MAKE) GRADE=1g signoff-grade
+
+# Hand-off views, read-back and netlist runs of the grade, and its top's
+# abstract held to release 1.1's outline and pins
+handoff-1g:
+	$(MAKE) GRADE=1g handoff netlist-sims
+	$(MAKE) abstract-1g
+
+abstract-1g: $(TOP_VIEWS_DIR)/iapetus_sf.lef
+	tclsh scripts/handoff/same_abstract.tcl $< build/1g/handoff/views/iapetus_sf.lef iapetus_sf \
+	  > build/1g/handoff/same_abstract.log || { cat build/1g/handoff/same_abstract.log; exit 1; }
+	cat build/1g/handoff/same_abstract.log
 
 # Small copies of the layout pictures for the documents, made from the
 # pictures of the last layout of each level

@@ -7,8 +7,8 @@ OPENROAD ?= openroad
 # A block's ECO file is an input of the ECO stage alone, so that an edit
 # there redoes only the ECO and the finish.
 BANK_LAYOUT_DIR := $(BUILD_DIR)/sf_bank
-BANK_FLOW       := flow/common/setup.tcl flow/common/scan.tcl $(filter-out %/eco.tcl,$(wildcard flow/sf_bank/*.tcl))
-BANK_FLOW_SDC   := constraints/sf_bank_func.sdc constraints/sf_bank_boundary.sdc
+BANK_FLOW       := flow/common/setup.tcl flow/common/scan.tcl $(filter-out %/eco.tcl,$(wildcard flow/sf_bank/*.tcl)) $(GRADE_BANK_SETTINGS)
+BANK_FLOW_SDC   ?= constraints/sf_bank_func.sdc constraints/sf_bank_boundary.sdc
 
 # Each stage reads the one before from the stage's database
 bank_stage = env BLOCK=sf_bank BUILD_DIR=$(BANK_LAYOUT_DIR) NETLIST=$(BANK_NETLIST) \
@@ -124,8 +124,8 @@ gds-bank: $(BANK_GDS)
 # ----------------------------------------------------------------------
 
 TOP_LAYOUT_DIR := $(BUILD_DIR)/iapetus_sf
-TOP_FLOW       := flow/common/setup.tcl flow/common/scan.tcl $(filter-out %/eco.tcl,$(wildcard flow/iapetus_sf/*.tcl))
-TOP_FLOW_SDC   := constraints/iapetus_sf_func.sdc constraints/iapetus_sf_boundary.sdc
+TOP_FLOW       := flow/common/setup.tcl flow/common/scan.tcl $(filter-out %/eco.tcl,$(wildcard flow/iapetus_sf/*.tcl)) $(GRADE_TOP_SETTINGS)
+TOP_FLOW_SDC   ?= constraints/iapetus_sf_func.sdc constraints/iapetus_sf_boundary.sdc
 TOP_GDS        := $(TOP_LAYOUT_DIR)/iapetus_sf.gds
 
 # Every stage of the top reads the partition's abstract and timing views
@@ -173,7 +173,9 @@ $(TOP_LAYOUT_DIR)/clamps.pass: $(TOP_LAYOUT_DIR)/2_place.odb scripts/check_clamp
 	touch $@
 
 # Supply feed points of the bumps, as lines for the sign-off configuration
-signoff/iapetus_sf_bumps.toml: $(TOP_LAYOUT_DIR)/1_floorplan.odb scripts/bumps.tcl
+TOP_BUMPS ?= signoff/iapetus_sf_bumps.toml
+
+$(TOP_BUMPS): $(TOP_LAYOUT_DIR)/1_floorplan.odb scripts/bumps.tcl
 	env DEF=$(TOP_LAYOUT_DIR)/1_floorplan.def BANK_LEF=$(BANK_LEF) OUT=$@ \
 	  $(OPENROAD) -exit -no_splash scripts/bumps.tcl > $(TOP_LAYOUT_DIR)/bumps.log 2>&1 \
 	  || { tail -n 5 $(TOP_LAYOUT_DIR)/bumps.log; exit 1; }
@@ -192,6 +194,6 @@ gds-top: $(TOP_GDS)
 
 check-clamps-top: $(TOP_LAYOUT_DIR)/clamps.pass
 
-bumps-top: signoff/iapetus_sf_bumps.toml
+bumps-top: $(TOP_BUMPS)
 
 pictures-top: $(TOP_LAYOUT_DIR)/2_place.png $(TOP_LAYOUT_DIR)/5_final.png

@@ -56,6 +56,11 @@ detailed_placement
 check_stage
 source flow/common/check_place.tcl
 
+# Cells that a speed grade designs in once the logic is placed
+foreach script $placement_additions {
+  source $script
+}
+
 save_stage 2_place
 write_verilog $build_dir/2_place.v
 report_stage 2_place

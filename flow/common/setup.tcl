@@ -7,7 +7,13 @@ set build_dir $::env(BUILD_DIR)
 set platform  $::env(FLOW_HOME)/platforms/asap7
 set nldm      $platform/lib/NLDM
 
+set placement_additions {}
 source flow/$design/setup.tcl
+
+# A speed grade's settings over the design's own
+if {[info exists ::env(FLOW_GRADE)]} {
+  source grade_$::env(FLOW_GRADE)/$design.tcl
+}
 
 # ----------------------------------------------------------------------
 # Libraries
