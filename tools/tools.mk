@@ -218,6 +218,80 @@ equiv-fault-bank: $(BANK_LAYOUT_DIR)/2_place.odb $(BANK_NETLIST)
 	grep -F 'NOT-EQUIVALENT (exit 1)' $(SYNTH_DIR)/sf_bank_fault/equiv.out
 
 # ----------------------------------------------------------------------
+# Mutants proved from reset
+# ----------------------------------------------------------------------
+
+# A mutant that no port can show is proved against the RTL of its unit.
+# The claim is that outputs and macro pins agree in every cycle after two
+# clocks of reset, for every input sequence, so registers are not paired.
+# The mutated copy is taken as generic gates, before gate optimisation,
+# and a first job proves these gates equal to the copy register by
+# register. The hints give the invariant that the search does not find
+# alone, and the checker proves it as well.
+# A target sets MUTANT_UNIT, MUTANT_FILE (the edited source), MUTANT_RTL
+# (the other sources), MUTANT_EDIT (a sed command that must change one
+# line), MUTANT_HINTS and MUTANT_EXPECT (equal, or different with a trace).
+# The job folder sits one below the checker's working folder.
+MUTANT_WALL_S ?= 600
+
+mutant_exit_equal     := 0
+mutant_exit_different := 1
+
+# Job file: $(call mutant_job,GOLDEN,MODE,FILE) with the keys of MODE
+mutant_keys_strict = "mode: strict"
+mutant_keys_reset  = "mode: reset" "reset: {rst_n: 0}" "reset_cycles: 2" \
+                     "hints: ['$(EQUIV_JOB)/hints.lec']" "trace_vcd: '$(EQUIV_JOB)/difference.vcd'"
+
+define mutant_job
+	@printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['$(EQUIV_JOB)/$(1)', '$(EQUIV_JOB)/$(1).boxes']" \
+	  "  - ['$(EQUIV_JOB)/mutant.gates.v', '$(EQUIV_JOB)/$(1).boxes']" \
+	  "verilog_design1_top: '$(MUTANT_UNIT)'" \
+	  "verilog_design2_top: '$(MUTANT_UNIT)'" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(abspath $(lib))'))]" \
+	  $(mutant_keys_$(2)) \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "fine_cells: both" \
+	  "clock: ['clk']" \
+	  "threads: $(TOOL_THREADS)" \
+	  "budget_wall_s: $(MUTANT_WALL_S)" \
+	  "report_json: '$(EQUIV_JOB)/$(3).json'" \
+	  "log_file: '$(EQUIV_JOB)/$(3).log'" \
+	  > $(@D)/$(3).yaml
+endef
+
+# The references of the unit and of its mutated copy: $(call mutant_ref,SOURCE,FILE)
+mutant_ref = $(GATESYN) ref --top $(MUTANT_UNIT) $(addprefix --lib ,$(SLOW_LIBS)) --ignore-assertions \
+               --findings $(@D)/$(2).findings -o $(@D)/$(2) $(1) $(MUTANT_RTL) > $(@D)/$(2).log 2>&1 \
+               || { tail -n 5 $(@D)/$(2).log; exit 1; }
+
+define prove_mutant
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	sed '$(MUTANT_EDIT)' $(MUTANT_FILE) > $(@D)/$(notdir $(MUTANT_FILE))
+	test "$$(diff $(MUTANT_FILE) $(@D)/$(notdir $(MUTANT_FILE)) | grep -c '^>')" = 1
+	$(call mutant_ref,$(MUTANT_FILE),reference.v)
+	$(call mutant_ref,$(@D)/$(notdir $(MUTANT_FILE)),mutant_reference.v)
+	$(GATESYN) --top $(MUTANT_UNIT) $(addprefix --lib ,$(SLOW_LIBS)) --ignore-assertions --threads $(TOOL_THREADS) \
+	  --dump blast=$(@D)/mutant.gates.v --stop-after blast $(@D)/$(notdir $(MUTANT_FILE)) $(MUTANT_RTL) > $(@D)/mutant.log 2>&1 \
+	  || { tail -n 5 $(@D)/mutant.log; exit 1; }
+	cp $(MUTANT_HINTS) $(@D)/hints.lec
+	$(call mutant_job,mutant_reference.v,strict,gates)
+	$(call mutant_job,reference.v,reset,equiv)
+	@echo "gates of $(EQUIV_JOB) against its mutated RTL"
+	@cd "$$(realpath $(@D)/..)" && $(EQCHECK) --config $(EQUIV_JOB)/gates.yaml > $(EQUIV_JOB)/gates.out 2>&1 \
+	  || { tail -n 3 $(EQUIV_JOB)/gates.out; exit 1; }
+	@tail -n 1 $(@D)/gates.out
+	@echo "proof of $(EQUIV_JOB) against the RTL of $(MUTANT_UNIT), from reset"
+	@cd "$$(realpath $(@D)/..)" && { $(EQCHECK) --config $(EQUIV_JOB)/equiv.yaml > $(EQUIV_JOB)/equiv.out 2>&1; echo $$? > $(EQUIV_JOB)/equiv.exit; }
+	@tail -n 1 $(@D)/equiv.out
+	@test "$$(cat $(@D)/equiv.exit)" = "$(mutant_exit_$(MUTANT_EXPECT))"
+	@tail -n 1 $(@D)/equiv.out > $@
+endef
+
+# ----------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------
 
