@@ -32,14 +32,14 @@ sdc  = ["constraints/iapetus_sf_shift_1g.sdc"]
 # ----------------------------------------------------------------------
 
 # Ports that the specification's entries leave out (the regulator pins,
-# the resets and the test controls) are held to the mesh budgets, which
-# the constraints give them.
+# the resets and the test controls) are held to the grade's mesh budgets,
+# 40% and 45.1% of 1000 ps, which the constraints give them in every mode.
 [[timing.port]]
 name      = "*"
-input_pct  = [0.0, 40.0]
-output_pct = [0.0, 45.1]
-driver     = "BUFx4_ASAP7_75t_R"
-load_ff    = 5.0
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.451]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
 
 # ----------------------------------------------------------------------
 # Macros and partitions
