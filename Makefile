@@ -222,6 +222,37 @@ abstract-1g: $(TOP_VIEWS_DIR)/iapetus_sf.lef
 	  > build/1g/handoff/same_abstract.log || { cat build/1g/handoff/same_abstract.log; exit 1; }
 	cat build/1g/handoff/same_abstract.log
 
+# ----------------------------------------------------------------------
+# Breakdown of a part by class
+# ----------------------------------------------------------------------
+
+# Cells, area, workload power and slow-corner leakage of each level by
+# class, and its hold buffers by where they sit. The workload power of
+# every instance comes from a power run of the sign-off command on the
+# final layout.
+BREAKDOWN_DIR  := $(BUILD_DIR)/breakdown
+BREAKDOWN_BANK ?= sf_bank
+BREAKDOWN_TOP  ?= iapetus_sf_eco
+BREAKDOWN_TOP_SPEF ?= $(TOP_FINAL).spef
+
+.PHONY: breakdown
+breakdown: $(BREAKDOWN_DIR)/sf_bank.rpt $(BREAKDOWN_DIR)/iapetus_sf.rpt
+	cat $^
+
+$(BREAKDOWN_DIR)/sf_bank.rpt: $(BANK_LAYOUT_DIR)/5_final.odb scripts/breakdown.tcl
+	$(SIGNOFF) run -j $(TOOL_THREADS) signoff/$(BREAKDOWN_BANK).toml --only power --out $(BREAKDOWN_DIR)/power_sf_bank
+	rm -f $@.paths
+	env BLOCK=sf_bank BUILD_DIR=$(BANK_LAYOUT_DIR) BREAKDOWN_ODB=$< BREAKDOWN_SPEF=$(BANK_LAYOUT_DIR)/4_eco.spef \
+	  BREAKDOWN_POWER=$(BREAKDOWN_DIR)/power_sf_bank/power/instances.tsv BREAKDOWN_REPORT=$@ \
+	  $(call layout,scripts/breakdown.tcl,$(BREAKDOWN_DIR)/sf_bank.log) > $(BREAKDOWN_DIR)/sf_bank.out
+
+$(BREAKDOWN_DIR)/iapetus_sf.rpt: $(TOP_FINAL).odb $(BANK_LIBS) scripts/breakdown.tcl
+	$(SIGNOFF) run -j $(TOOL_THREADS) signoff/$(BREAKDOWN_TOP).toml --only power --out $(BREAKDOWN_DIR)/power_iapetus_sf
+	rm -f $@.paths
+	env BLOCK=iapetus_sf BUILD_DIR=$(dir $(TOP_FINAL)) BANK_VIEWS_DIR=$(BANK_VIEWS_DIR) BREAKDOWN_ODB=$< BREAKDOWN_SPEF=$(BREAKDOWN_TOP_SPEF) \
+	  BREAKDOWN_POWER=$(BREAKDOWN_DIR)/power_iapetus_sf/power/instances.tsv BREAKDOWN_REPORT=$@ \
+	  $(call layout,scripts/breakdown.tcl,$(BREAKDOWN_DIR)/iapetus_sf.log) > $(BREAKDOWN_DIR)/iapetus_sf.out
+
 # Small copies of the layout pictures for the documents, made from the
 # pictures of the last layout of each level
 doc-images: pictures-bank pictures-top pictures-eco

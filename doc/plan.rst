@@ -916,3 +916,196 @@ path to each partition, so the figure is measured again.
 The pipeline does not change, so the uncontended latency stays 8 cycles
 against 9, and the workload's lookup rate (939 to 943 per kcycle) stays
 above 900. Both are measured again on the grade's RTL and netlists.
+
+14 Power and Area Recovery at 850 MHz
+=====================================
+
+14.1 Breakdown of release 1.1
+-----------------------------
+
+Release 1.3 lays the 850 MHz part out again as ``sf_bank_lp`` and
+``iapetus_sf_lp``, on release 1.1's function, outlines and pins, to take
+back power and area without spending any margin of the specification.
+The starting point is run 20's layouts, rebuilt in run 34 with the same
+SHA-256, broken down by ``make breakdown``. Power is sign-off's workload
+power at TT (power run of the sign-off command), leakage at SS comes from
+the libraries, and areas are cell outlines. The partition's table is
+given below, for one copy.
+
+============== ====== ========== ========= ==============
+Class          Cells  Area (um2) Power (mW) Leakage SS (uW)
+============== ====== ========== ========= ==============
+Macros         6      6,368      13.27     773
+Clock buffers  63     16.5       0.754     0.4
+Registers      1,604  587.4      2.094     5.9
+Logic          7,145  677.7      1.216     8.9
+Hold buffers   1,269  106.2      0.230     1.7
+Setup buffers  336    32.2       0.209     0.7
+Port buffers   136    13.9       0.005     0.3
+Other repair   4      0.3        0.004     0.0
+Standard cells 10,557 1,434.2    4.511     17.8
+============== ====== ========== ========= ==============
+
+Sign-off adds the macros' 11.6 mW for IR analysis (section 6.5) to the
+13.27 mW that their Liberty gives, so the partition draws 29.38 mW. The
+top's table follows.
+
+============== ====== ========== ========= ==============
+Class          Cells  Area (um2) Power (mW) Leakage SS (uW)
+============== ====== ========== ========= ==============
+Macros         7      59,935     14.21     387
+Clock gates    93     51.9       0.166     25.3
+Clock buffers  492    95.3       1.559     3.4
+Registers      5,557  2,036.0    2.160     32.0
+Logic          17,229 1,757.8    1.056     96.8
+Hold buffers   2,929  235.4      0.162     3.5
+Setup buffers  1,793  227.6      0.713     48.1
+Port buffers   308    30.6       0.065     0.7
+Other repair   156    22.6       0.053     7.2
+Spare cells    352    42.9       0.000     0.3
+Standard cells 28,909 4,500.0    5.933     217.2
+============== ====== ========== ========= ==============
+
+The macros are four partitions' 24.87 mW each and the top's register
+files: 115.5 of the 139.4 mW. The standard cells draw 18.0 mW in the
+partitions and 5.9 mW in the top. Leakage is under 0.3 mW in all, so
+threshold voltage changes do little for power. Three causes stand out.
+
+- Every edge of a macro's clock costs 1.345 pJ in its Liberty, with no
+  condition on ``ce_in``. The macros are clocked on every edge on which
+  the partition runs, whether they are accessed or not, and that is
+  13.3 mW of each partition's 17.8 mW at the workload. A partition
+  accesses its macros on at most two edges of a lookup (B1 read, B4
+  write), and the workload makes 235 lookups per kcycle in each.
+- The hold buffers, 12% and 10% of the cells, were placed on estimated
+  wires after the tree and at global routing, each with a 10 ps margin.
+  On the routed, extracted layouts, the worst hold path through each of
+  them has 24 to 58 ps of slack (section 14.2), so most of them pad
+  paths that never needed it.
+- The top's 1,793 setup buffers and the sized-up logic behind them were
+  placed at placement and global routing, where the top had 40 ps left
+  at the end. Nothing took them back.
+
+14.2 Hold buffers by place
+--------------------------
+
+Each hold buffer is classed by the worst hold path through it, at either
+corner, on the routed layout with its extraction. The classes are listed
+in the table below.
+
+===================================== ========= =======
+Class                                 Partition Top
+===================================== ========= =======
+Scan shift (flop to ``SI``)           58        2,212
+Macro input pins                      1,154     162
+Ports and the partition boundary      54        520
+Register to register                  3         35
+===================================== ========= =======
+
+The paths read as follows (fast corner, run 34).
+
+- Macro pins. The macros' hold time is 50 ps at every corner, and their
+  clock buffer stands at the level of the leaf buffers, so a macro
+  clocks about 20 ps after the register that launches its inputs. The
+  sample (``u_lookup.b3_precise[86]`` to the write data of
+  ``precise[0]``) needed about 30 ps, got three buffers (34 ps) and has
+  42 ps left.
+- Scan shift. The top's chains run between registers behind different
+  clock gates: the sample from ``u_steer`` to a tracker entry launches at
+  162 ps and captures at 206 ps. It needed about 4 ps, got 43 ps in two
+  buffers, and has 39 ps left. The partition's chains stay within one
+  ungated tree and need little.
+- Ports and boundary. Inputs with 20 ps of minimum input delay into port
+  registers, and partition outputs into the top's result registers:
+  39 ps and 58 ps left in the samples.
+
+The padding, not the need, sets the count. The flow repaired hold after
+the tree on placement estimates and again on global routes, each time to
+10 ps, and the estimates set the clock arrivals of macros and gated
+branches tens of ps apart from extraction.
+
+14.3 Planned changes
+--------------------
+
+The recovered part keeps the flow's scripts and takes its own settings,
+as the 1 GHz grade does. The changes and their expected savings are
+listed in the table below.
+
+=== ========================================== ==================================== ==========================
+No. Change                                     Reason                               Expected
+=== ========================================== ==================================== ==========================
+1   Hold repair only on the routed layout,     Estimates over-pad by 24 to 58 ps    Hold buffers under a
+    from extraction, to the margins of 14.4                                         quarter at both levels
+2   Delay cells (``HB1`` to ``HB4``) free for  More delay per cell where a path     Fewer, smaller hold cells
+    the repair                                 needs 10 to 30 ps
+3   A clock gate in front of each partition    Macro clock energy on edges without  Partition macros 13.3 to
+    macro, enabled by its ``ce`` (RTL patch)   an access                            about 6.5 mW, top total
+                                                                                    about 112 mW
+4   Power recovery on paths with setup slack   Sized-up cells and setup buffers of  Some 5% of logic power
+    (``repair_timing -recover_power``) at      the estimated stages                 and area
+    global routing, RVT kept where it serves
+=== ========================================== ==================================== ==========================
+
+Change 3 is the only change of the RTL, and is applied as a patch of
+this part on top of release 1.1's patches. The macro's clock pin then
+takes the gate's output: the gate stands where the SRAM clock buffer
+stood, at the level of the leaf buffers, in its place. Its test enable is
+tied low, since the macros take no part in scan and the memory test
+drives ``ce`` through the wrapper. The model's read data after an edge
+without ``ce`` is unknown, and after the change there is no such edge,
+so the data hold their last value. No logic reads them then (section
+3.3). The change gets the plan's review (DR-40 onward).
+
+Scan chains ordered by tree branch, a new tree structure and register
+clock gating were considered and are not planned. The top's shift paths
+are over-padded, not short of skew budget (14.2), the registers of every
+top unit already sit behind a unit gate and the partitions behind their
+root gates (section 9), and more gated branches raise the skew that hold
+repair pays for.
+
+14.4 Hold margins
+-----------------
+
+The specification's 8 ps hold uncertainty and 5% OCV are the timing
+margin. On top of them, the repair aims only at what the router's
+timing misses against sign-off's on the same layout. Runs 20 and 33 give
+the pairs in the table below (fast corner, router's last report against
+sign-off's hold slack).
+
+=================== ====== ======== ==========
+Layout              Router Sign-off Difference
+=================== ====== ======== ==========
+Partition, 850 MHz  16.4   15.8     0.6
+Top, 850 MHz        12.9   12.9     0.0
+Partition, 1 GHz    12.0   7.9      4.1
+Top, 1 GHz          9.5    8.9      0.6
+=================== ====== ======== ==========
+
+The router reads at most 4.1 ps high, so the top's repair aims at 5 ps.
+Flat timing across the hierarchy reads up to 3.6 ps below the partition
+alone (12.2 against 15.8 ps in run 20), so the partition's repair aims at
+5 + 3.6, rounded up to 9 ps. Setup keeps a zero margin.
+
+14.5 Expected figures
+---------------------
+
+The derived figures are set against each target of the release in the
+table below.
+
+=========================================== ================= ============== ==================
+Figure                                      Release 1.1       Target         Expected
+=========================================== ================= ============== ==================
+Hold buffers, partition                     1,269             634            under 300
+Hold buffers, top                           2,929             1,464          under 700
+Standard-cell area, partition               1,434 um2         1,362 um2      about 1,340 um2
+Standard-cell area, top, spares included    4,455 um2         4,232 um2      about 4,200 um2
+Workload power, top with partitions         139.4 mW          132.4 mW       about 112 mW
+Idle standard-cell power                    1.136 mW (7.1%)   not above      about 1.1 mW
+Leakage at SS, standard cells               17.8 uW, 217 uW   not above      not above
+=========================================== ================= ============== ==================
+
+The partition's area falls by about 90 um2 of hold buffers and rises by
+six clock gates (about 2 um2). Power falls mainly through change 3, by
+about 6.8 mW in each partition, and the idle power does not change
+because idle partitions are stopped at their root gates. Every other
+target of the specification is measured again on the new layouts.
