@@ -43,7 +43,7 @@ $(STAMP_DIR)/sf_bank_floorplan.sha256: $(BANK_NETLIST) $(BANK_FLOW) $(BANK_FLOW_
 $(STAMP_DIR)/sf_bank_place.sha256:     $(BANK_LAYOUT_DIR)/1_floorplan.odb $(BANK_FLOW) $(BANK_FLOW_SDC) flow/common/place.tcl flow/common/check_place.tcl
 $(STAMP_DIR)/sf_bank_cts.sha256:       $(BANK_LAYOUT_DIR)/2_place.odb $(BANK_FLOW) $(BANK_FLOW_SDC) flow/common/cts.tcl flow/common/sram_clock.tcl
 $(STAMP_DIR)/sf_bank_route.sha256:     $(BANK_LAYOUT_DIR)/3_cts.odb $(BANK_FLOW) $(BANK_FLOW_SDC) flow/common/route.tcl
-$(STAMP_DIR)/sf_bank_eco.sha256:       $(BANK_LAYOUT_DIR)/4_route.odb $(BANK_FLOW) $(BANK_FLOW_SDC) flow/common/eco.tcl flow/sf_bank/eco.tcl
+$(STAMP_DIR)/sf_bank_eco.sha256:       $(BANK_LAYOUT_DIR)/4_route.odb $(BANK_FLOW) $(BANK_FLOW_SDC) flow/common/eco.tcl flow/common/vt_recovery.tcl flow/sf_bank/eco.tcl
 $(STAMP_DIR)/sf_bank_finish.sha256:    $(BANK_LAYOUT_DIR)/4_eco.odb $(BANK_FLOW) $(BANK_FLOW_SDC) flow/common/finish.tcl
 
 # The DEF of the placement, held to the floorplan and scan rules
@@ -157,7 +157,7 @@ $(STAMP_DIR)/iapetus_sf_floorplan.sha256: $(TOP_NETLIST) $(TOP_INPUTS) flow/comm
 $(STAMP_DIR)/iapetus_sf_place.sha256:     $(TOP_LAYOUT_DIR)/1_floorplan.odb $(TOP_INPUTS) flow/common/place.tcl flow/common/check_place.tcl
 $(STAMP_DIR)/iapetus_sf_cts.sha256:       $(TOP_LAYOUT_DIR)/2_place.odb $(TOP_INPUTS) flow/common/cts.tcl flow/common/sram_clock.tcl
 $(STAMP_DIR)/iapetus_sf_route.sha256:     $(TOP_LAYOUT_DIR)/3_cts.odb $(TOP_INPUTS) flow/common/route.tcl
-$(STAMP_DIR)/iapetus_sf_eco.sha256:       $(TOP_LAYOUT_DIR)/4_route.odb $(TOP_INPUTS) flow/common/eco.tcl flow/iapetus_sf/eco.tcl
+$(STAMP_DIR)/iapetus_sf_eco.sha256:       $(TOP_LAYOUT_DIR)/4_route.odb $(TOP_INPUTS) flow/common/eco.tcl flow/common/vt_recovery.tcl flow/iapetus_sf/eco.tcl
 $(STAMP_DIR)/iapetus_sf_finish.sha256:    $(TOP_LAYOUT_DIR)/4_eco.odb $(TOP_INPUTS) flow/common/finish.tcl
 
 # The partitions go in as instances of their own GDS.

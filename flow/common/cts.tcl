@@ -28,8 +28,14 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# The setup repair also sizes every cell for slack and area. A part may
+# run it only where setup misses.
+if {$setup_repair_always || [worst_slack -max] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
+}
+if {$estimated_hold_repair} {
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 check_placement -verbose
 

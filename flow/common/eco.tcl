@@ -200,6 +200,11 @@ if {[llength $rerouted]} {
   }
   load_parasitics 4_eco
 }
+
+# A part may take cells back to RVT where setup slack allows
+if {[info exists threshold_recovery_margin]} {
+  source flow/common/vt_recovery.tcl
+}
 set figures_after [timing_figures]
 
 save_stage 4_eco

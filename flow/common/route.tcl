@@ -19,8 +19,17 @@ global_route -congestion_iterations 50 \
 estimate_parasitics -global_routing
 
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+if {$setup_repair_always || [worst_slack -max] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
+}
+if {$estimated_hold_repair} {
+  repair_timing -hold -hold_margin $hold_margin
+}
+
+# A part may give the spare setup slack back for power and area
+if {[info exists recover_setup_margin]} {
+  repair_timing -recover_power 100 -setup_margin $recover_setup_margin
+}
 detailed_placement
 global_route -end_incremental
 

@@ -126,6 +126,9 @@ proc scan_stitch {chains {band_rows 8}} {
         lappend keyed [list $level $along $inst]
       }
       set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
+      if {[info exists ::scan_order_by_gate] && $::scan_order_by_gate} {
+        set ordered [group_by_clock_net $ordered]
+      }
       set ordered [keep_synchronizer_off_end $ordered]
 
       set previous [port_net $in_port]
@@ -143,6 +146,18 @@ proc scan_stitch {chains {band_rows 8}} {
       puts "scan: chain from $in_port to $out_port holds [llength $ordered] flops[expr {$clock ne "" ? " of $clock" : ""}]"
     }
   }
+}
+
+# Flops behind one clock gate are clocked alike once the tree is built,
+# while two gates' branches can differ by tens of ps. Each chain takes
+# the flops of one gate in a row, the gates in the order in which the
+# walk first meets them.
+proc group_by_clock_net {ordered} {
+  set groups {}
+  foreach inst $ordered {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  concat {*}[dict values $groups]
 }
 
 # A chain that ended on the first stage of a synchronizer would make a

@@ -8,6 +8,9 @@ set platform  $::env(FLOW_HOME)/platforms/asap7
 set nldm      $platform/lib/NLDM
 
 set placement_additions {}
+set estimated_hold_repair 1
+set setup_repair_always   1
+set setup_repair_options  {}
 source flow/$design/setup.tcl
 
 # A speed grade's settings over the design's own

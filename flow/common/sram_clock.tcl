@@ -51,9 +51,11 @@ proc leaf_buffers {root} {
   return $leaves
 }
 
+# With no buffer master the pin joins the tree itself, as a clock gate in
+# front of an SRAM does, sram_clock_levels_up levels above the nearest
+# leaf buffer's input.
 proc attach_sram_clocks {detached pin_name buffer_master} {
   set block  [ord::get_db_block]
-  set master [[ord::get_db] findMaster $buffer_master]
   set index 0
   foreach entry $detached {
     lassign $entry inst root
@@ -72,6 +74,18 @@ proc attach_sram_clocks {detached pin_name buffer_master} {
     }
     if {$nearest eq ""} { error "sram clock: no register tree below [$root getName]" }
 
+    if {$buffer_master eq ""} {
+      set net [[$nearest findITerm A] getNet]
+      for {set level 0} {$level < $::sram_clock_levels_up} {incr level} {
+        set driver [[[$net getFirstOutput] getInst] findITerm A]
+        set net [$driver getNet]
+      }
+      $pin connect $net
+      puts "sram clock: [$inst getName] on [$net getName], $::sram_clock_levels_up levels above [$nearest getName], [format %.1f [expr {$best / 1000.0}]] um away"
+      continue
+    }
+
+    set master [[ord::get_db] findMaster $buffer_master]
     while {[$block findInst sram_clock_buffer_$index] ne "NULL"} { incr index }
     set buffer [odb::dbInst_create $block $master sram_clock_buffer_$index]
     set net [odb::dbNet_create $block sram_clock_$index]

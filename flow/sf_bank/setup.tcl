@@ -63,6 +63,8 @@ set port_buffer        BUFx4_ASAP7_75t_R
 set clock_buffers      {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_root_buffer  BUFx12f_ASAP7_75t_R
 set sram_clock_buffer  BUFx12f_ASAP7_75t_R
+set sram_clock_masters $macro_masters
+set sram_clock_pin     clk
 set clock_wire_layer   M5
 
 # Hold reads a few ps worse in flat timing at the top than in the bank
