@@ -236,7 +236,7 @@ proc port_net {name} {
 # Repair puts buffers, inverter pairs and delay cells on the scan and
 # test nets, so these are looked through, counting inversions.
 proc is_repeater {inst} {
-  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+  regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]
 }
 
 proc through_repeaters {net} {
@@ -249,7 +249,7 @@ proc through_repeaters {net} {
       if {[$pin isOutputSignal]} continue
       set inst [$pin getInst]
       if {[is_repeater $inst]} {
-        set flip [string match INV* [[$inst getMaster] getName]]
+        set flip [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
             lappend nets [list [$out getNet] [expr {$inverted ^ $flip}]]
@@ -297,8 +297,17 @@ set test_net    [expr {$test_enable eq "" ? "NULL" : [port_net $test_enable]}]
 set enabled [llength [lsort -unique [loads_on $enable_net SE 0]]]
 set loose_enables [expr {[llength $scan_flops] - $enabled}]
 set gated [lsort -unique [lmap inst [loads_on $test_net SE 0] { $inst getName }]]
+# A gate that clocks no register, such as one in front of an SRAM, does
+# not stop the chains.
+proc clocks_registers {gate} {
+  foreach entry [through_repeaters [[$gate findITerm GCLK] getNet]] {
+    lassign $entry pin
+    if {[[$pin getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[[$pin getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
 set open_gates [lmap inst [$block getInsts] {
-  expr {[string match ICG* [[$inst getMaster] getName]] && [$inst getName] ni $gated ? [$inst getName] : [continue]}
+  expr {[string match ICG* [[$inst getMaster] getName]] && [$inst getName] ni $gated && [clocks_registers $inst] ? [$inst getName] : [continue]}
 }]
 rule scan_flops [expr {[llength $plain_flops] == 0 && $loose_enables == 0 && [llength $scan_flops] > 0}] \
   "[llength $scan_flops] scan flops, $loose_enables without $scan_enable (true polarity) on SE, [llength $plain_flops] plain flops [lrange $plain_flops 0 3]"
