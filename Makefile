@@ -94,7 +94,13 @@ CI_FUNCTION ?= lock,design,bench,mutants,coverage
 
 # Each level runs in a target of its own, so that under make -k a failure
 # at one level leaves the other reported
-ci: ci-bank-place ci-early ci-function tests ci-early-1g
+ci: ci-bank-place ci-early ci-function tests ci-early-parts
+
+# The other parts' early checks build in folders of their own, so they
+# run side by side
+.PHONY: ci-early-parts
+ci-early-parts:
+	$(MAKE) -j2 --output-sync=recurse ci-early-1g ci-early-lp
 
 # The 1 GHz grade's levels, placed and synthesized in its own folder
 .PHONY: ci-early-1g
@@ -203,8 +209,10 @@ signoff-top: signoff-bank eco-start layout-eco gds-eco eco-frozen check-clamps-t
 # its own configurations (grade_1g/grade.mk)
 .PHONY: signoff-1g handoff-1g abstract-1g
 
+# Both final DEFs must keep release 1.2's SHA-256
 signoff-1g:
 	$(MAKE) GRADE=1g signoff-grade
+	sha256sum -c grade_1g/release_1.2_defs.sha256
 
 # Hand-off views, read-back and netlist runs of the grade, and its top's
 # abstract held to release 1.1's outline and pins
@@ -221,6 +229,34 @@ abstract-1g: $(TOP_VIEWS_DIR)/iapetus_sf.lef
 	tclsh scripts/handoff/same_abstract.tcl $< build/1g/handoff/views/iapetus_sf.lef iapetus_sf \
 	  > build/1g/handoff/same_abstract.log || { cat build/1g/handoff/same_abstract.log; exit 1; }
 	cat build/1g/handoff/same_abstract.log
+
+# ----------------------------------------------------------------------
+# Recovered 850 MHz part
+# ----------------------------------------------------------------------
+
+# Release 1.1's function laid out afresh at 1176 ps, in build/lp, with its
+# own configurations (grade_lp/grade.mk)
+.PHONY: signoff-lp handoff-lp abstract-lp ci-early-lp breakdown-lp
+
+signoff-lp:
+	$(MAKE) GRADE=lp signoff-grade
+
+# Hand-off views, read-back and netlist runs of the part, and its top's
+# abstract held to release 1.1's outline and pins
+handoff-lp:
+	$(MAKE) GRADE=lp handoff netlist-sims
+	$(MAKE) abstract-lp
+
+abstract-lp: $(TOP_VIEWS_DIR)/iapetus_sf.lef
+	tclsh scripts/handoff/same_abstract.tcl $< build/lp/handoff/views/iapetus_sf.lef iapetus_sf \
+	  > build/lp/handoff/same_abstract.log || { cat build/lp/handoff/same_abstract.log; exit 1; }
+	cat build/lp/handoff/same_abstract.log
+
+ci-early-lp:
+	$(MAKE) GRADE=lp ci-early
+
+breakdown-lp:
+	$(MAKE) GRADE=lp breakdown
 
 # ----------------------------------------------------------------------
 # Breakdown of a part by class
@@ -246,7 +282,7 @@ $(BREAKDOWN_DIR)/sf_bank.rpt: $(BANK_LAYOUT_DIR)/5_final.odb scripts/breakdown.t
 	  BREAKDOWN_POWER=$(BREAKDOWN_DIR)/power_sf_bank/power/instances.tsv BREAKDOWN_REPORT=$@ \
 	  $(call layout,scripts/breakdown.tcl,$(BREAKDOWN_DIR)/sf_bank.log) > $(BREAKDOWN_DIR)/sf_bank.out
 
-$(BREAKDOWN_DIR)/iapetus_sf.rpt: $(TOP_FINAL).odb $(BANK_LIBS) scripts/breakdown.tcl
+$(BREAKDOWN_DIR)/iapetus_sf.rpt: $(TOP_FINAL).odb $(BANK_LIBS) $(BANK_GDS) scripts/breakdown.tcl
 	$(SIGNOFF) run -j $(TOOL_THREADS) signoff/$(BREAKDOWN_TOP).toml --only power --out $(BREAKDOWN_DIR)/power_iapetus_sf
 	rm -f $@.paths
 	env BLOCK=iapetus_sf BUILD_DIR=$(dir $(TOP_FINAL)) BANK_VIEWS_DIR=$(BANK_VIEWS_DIR) BREAKDOWN_ODB=$< BREAKDOWN_SPEF=$(BREAKDOWN_TOP_SPEF) \

@@ -13,8 +13,9 @@ The plan was worked through concrete failing cases before design work
 began (DR-01 to DR-12), and again after its fixes had changed the
 architecture (DR-13 to DR-18). The first full sign-off of both levels and
 a review of its tests and records gave DR-19 to DR-27. The open items of
-release 1.0 and the work of release 1.1 gave DR-28 to DR-35, and the
-1 GHz speed grade of release 1.2 gave DR-36 to DR-39. Each fault found is listed in the table
+release 1.0 and the work of release 1.1 gave DR-28 to DR-35, the
+1 GHz speed grade of release 1.2 gave DR-36 to DR-39, and the macro clock
+gates of release 1.3's recovered part gave DR-40 to DR-42. Each fault found is listed in the table
 below with its severity, its fix and the test or run that covers it. Runs
 named ``test=...`` are runs of the top-level testbench, as the sign-off
 bench stage (``signoff run --only bench``) makes them. A fault is closed
@@ -476,4 +477,41 @@ Check section of the IAPETUS-SF Implementation Plan.
        plan's sections 9 and 13.2 state the rule of each part.
      - The grade's bench (all 12 runs) and its netlist runs, gatesim and
        the rtl check of the grade's sign-off (run 33)
+     - closed
+   * - DR-40
+     - The recovered part gates each partition macro's clock with its
+       ``ce`` (``grade_lp/sram_gate_rtl.patch``). The review worked
+       starts 2 and 3 edges apart through B0 to B4, the memory test,
+       scan shift and capture, reset and power-up, an idle partition,
+       glitches on the gated clock, the enable's timing and hold at the
+       macro pins. With ``test_mode`` at 1 and the chain flops behind
+       ``ce`` at 0, the macro gets no edge, while the Interface
+       Specification said that every clock gate is open in test mode.
+     - low (recovered part)
+     - No change of the RTL. The Interface Specification (Test Mode) and
+       the plan (sections 5.3 and 14.3) state that the macro gates follow
+       ``ce`` in every mode, since the macros are on no chain.
+     - Shift mode timing and the bench in the recovered part's sign-off
+     - closed
+   * - DR-41
+     - After the change a macro sees no edge without ``ce`` except at
+       power-up, so its read data keep the last word. Before, the model
+       made them unknown on the next edge, which exposed logic that reads
+       them one edge late (a B2 register loading at s+4 instead of s+3
+       for a lone start at s). Such a fault now passes every run.
+     - low (recovered part)
+     - No fix in the design. The release 1.1 part keeps the check, and
+       the weakness is listed in the README.
+     - None in the recovered part
+     - open
+   * - DR-42
+     - Hold at the macro pins depends on where the gate joins the tree.
+       On the input net of a leaf buffer (run 35) the gate's 50 ps into
+       the macro's clock pin clocked the macros about 40 ps after the
+       registers that launch their inputs, and 303 pins missed hold by up
+       to 35.8 ps.
+     - medium (recovered part)
+     - The gate joins the tree one level above the leaves
+       (``sram_clock_levels_up``, plan section 14.3).
+     - Run 36: 3 pins under 0 ps before the last repair
      - closed

@@ -685,3 +685,9 @@ With ``test_mode`` at 1, every clock gate is open, ``pwr_sf_en`` is forced
 high and the isolation clamps are forced open, so that shifting the
 sequencer's registers neither drops the rail nor blocks the bank chains.
 ``scan_en`` at 1 shifts every chain by one bit per clock edge.
+
+In release 1.3's recovered part, each partition macro also has a clock
+gate of its own, which passes an edge only where the macro is accessed.
+These gates follow the macro's chip enable in every mode, test mode
+included, because the macros are on no chain and the memory test reaches
+them through the same enable.

@@ -277,7 +277,10 @@ In shift, ``test_mode`` opens all clock gates, forces ``pwr_sf_en`` high
 and forces the clamps open. The rail then stays up and the partition chains
 stay visible while the power sequencer's registers shift. The partition has
 no ``test_mode`` port, because its only clock gate is its root gate in the
-top, and its shift mode sets ``scan_en`` alone.
+top, and its shift mode sets ``scan_en`` alone. The recovered part of
+release 1.3 adds a clock gate to each partition macro (section 14.3),
+which follows the macro's ``ce`` in shift as well, since the macros are on
+no chain.
 
 6 Power
 =======
@@ -1048,13 +1051,22 @@ No. Change                                     Reason                           
 
 Change 3 is the only change of the RTL, and is applied as a patch of
 this part on top of release 1.1's patches. The macro's clock pin then
-takes the gate's output: the gate stands where the SRAM clock buffer
-stood, at the level of the leaf buffers, in its place. Its test enable is
-tied low, since the macros take no part in scan and the memory test
-drives ``ce`` through the wrapper. The model's read data after an edge
-without ``ce`` is unknown, and after the change there is no such edge,
-so the data hold their last value. No logic reads them then (section
-3.3). The change gets the plan's review (DR-40 onward).
+takes the gate's output, and the gate takes the place of the SRAM clock
+buffer. Its test enable is tied low, since the macros take no part in
+scan and the memory test drives ``ce`` through the wrapper. The model's
+read data after an edge without ``ce`` is unknown, and after the change
+there is no such edge, so the data hold their last value. No logic reads
+them then (section 3.3), but the model no longer shows a read one edge
+late (DR-41). The change got the plan's review (DR-40 to DR-42).
+
+The gate takes about 50 ps from its clock pin into the macro's, against
+some 25 ps for a leaf buffer. The first layout (run 35) put it on the
+input net of the nearest leaf buffer, and the macros then clocked about
+40 ps after the registers that launch their inputs: the routed
+partition missed hold by up to 35.8 ps at 303 macro pins, and the repair
+took 1,023 delay cells. The gate therefore joins the tree one level above
+the leaves (``sram_clock_levels_up``), where the macro clocks among its
+registers (run 36: 3 endpoints under 0 ps before the repair).
 
 Scan chains ordered by tree branch, a new tree structure and register
 clock gating were considered and are not planned. The top's shift paths
@@ -1109,3 +1121,32 @@ six clock gates (about 2 um2). Power falls mainly through change 3, by
 about 6.8 mW in each partition, and the idle power does not change
 because idle partitions are stopped at their root gates. Every other
 target of the specification is measured again on the new layouts.
+
+14.6 Changes after the first layouts
+------------------------------------
+
+The first layouts of the recovered part (runs 35 to 40, recorded in
+``runs/``) met the partition's targets with changes 1 to 4 and the
+gate's place of DR-42. At the top they showed three more causes, and the
+part took the three changes in the table below.
+
+=== ========================================== ======================================== ==========================
+No. Change                                     Cause (run)                              Result (run)
+=== ========================================== ======================================== ==========================
+5   Setup repair after the tree and at global  The repair sizes every cell for slack    Vt swaps after the tree
+    routing only where setup misses, and then  and area: 801 buffers and 4,223 swaps    from 13,622 to 2 (39)
+    on the failing paths alone                 at global routing of a layout that met
+                                               setup (37), 13,622 swaps after the tree
+                                               for five gate enables 27 ps short (38)
+6   Scan chains take the flops of one clock    1,524 of the top's 2,021 hold cells on   413 hold cells (38)
+    gate in a row                              shift paths between gates' branches (37)
+7   LVT and SLVT cells back to RVT on the      Placement's repair leaves about 5,000    4,040 cells back to RVT,
+    routed top where setup keeps 10 ps         LVT and SLVT cells at the top, so its    leakage under release
+                                               leakage rose above release 1.1's (37)    1.1's (40)
+=== ========================================== ======================================== ==========================
+
+Change 7 keeps 10 ps of setup in the router's timing. The router reads
+setup 10 to 12 ps below sign-off, and flat timing reads 13 to 14 ps below
+the top with its partitions' views (runs 20 and 33), so flat setup keeps
+about 6 ps. The partition keeps change 4 and its setup repair as in
+release 1.1: without it (run 38) its area rose by 7 um2, to 1,358 um2.
