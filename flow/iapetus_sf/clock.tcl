@@ -55,6 +55,11 @@ proc clock_arrival {pin} {
   expr {($early + $late) / 2.0}
 }
 
+# Worst slow-corner slew at the clock pins
+proc clock_pin_slew {pins} {
+  tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max }]
+}
+
 proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
@@ -148,13 +153,14 @@ proc delay_clock_pins {pins wanted name} {
   foreach cell $::boundary_delay_cells {
     replace_cell $buffer $cell
     set delay [expr {[mean [lmap pin $pins { clock_arrival $pin }]] - $before}]
+    if {[info exists ::boundary_clock_max_slew] && [clock_pin_slew $pins] > $::boundary_clock_max_slew} continue
     if {$best eq "" || abs($delay - $wanted) < abs($best_delay - $wanted)} {
       set best $cell
       set best_delay $delay
     }
   }
 
-  if {abs($best_delay - $wanted) >= abs($wanted)} {
+  if {$best eq "" || abs($best_delay - $wanted) >= abs($wanted)} {
     set inst [sta::sta_to_db_inst $buffer]
     set input [[$inst findITerm A] getNet]
     set output [[$inst findITerm Y] getNet]
