@@ -1098,6 +1098,12 @@ Flat timing across the hierarchy reads up to 3.6 ps below the partition
 alone (12.2 against 15.8 ps in run 20), so the partition's repair aims at
 5 + 3.6, rounded up to 9 ps. Setup keeps a zero margin.
 
+Run 40 later gave the same comparison endpoint by endpoint, at the 3,318
+top endpoints with under 30 ps of hold at sign-off (fast corner): the
+router reads a median 0.5 ps above sign-off, 99% of them within 1.8 ps,
+and one endpoint 9.6 ps above. The margins stay, and the release is
+judged by sign-off and flat timing.
+
 14.5 Expected figures
 ---------------------
 
@@ -1127,8 +1133,8 @@ target of the specification is measured again on the new layouts.
 
 The first layouts of the recovered part (runs 35 to 40, recorded in
 ``runs/``) met the partition's targets with changes 1 to 4 and the
-gate's place of DR-42. At the top they showed three more causes, and the
-part took the three changes in the table below.
+gate's place of DR-42. At the top they showed four more causes, and the
+part took the four changes in the table below.
 
 === ========================================== ======================================== ==========================
 No. Change                                     Cause (run)                              Result (run)
@@ -1140,13 +1146,25 @@ No. Change                                     Cause (run)                      
                                                for five gate enables 27 ps short (38)
 6   Scan chains take the flops of one clock    1,524 of the top's 2,021 hold cells on   413 hold cells (38)
     gate in a row                              shift paths between gates' branches (37)
-7   LVT and SLVT cells back to RVT on the      Placement's repair leaves about 5,000    4,040 cells back to RVT,
-    routed top where setup keeps 10 ps         LVT and SLVT cells at the top, so its    leakage under release
-                                               leakage rose above release 1.1's (37)    1.1's (40)
+7   LVT and SLVT cells back to RVT on the      Placement's repair leaves about 5,000    Leakage under release
+    routed top where setup keeps 30 ps         LVT and SLVT cells at the top, so its    1.1's (40, 41)
+                                               leakage rose above release 1.1's (37)
+8   Boundary delay buffers keep their clock    A ``BUFx2`` ahead of 26 result           Worst buffer: ``BUFx6f``
+    pins' slew within 90 ps at SS              registers gave 80 ps at TT against       ahead of the 26 pins (41)
+                                               sign-off's 60 ps (40)
 === ========================================== ======================================== ==========================
 
-Change 7 keeps 10 ps of setup in the router's timing. The router reads
-setup 10 to 12 ps below sign-off, and flat timing reads 13 to 14 ps below
-the top with its partitions' views (runs 20 and 33), so flat setup keeps
-about 6 ps. The partition keeps change 4 and its setup repair as in
-release 1.1: without it (run 38) its area rose by 7 um2, to 1,358 um2.
+Change 8 takes typical slews as 0.61 times slow ones, as run 40 gave
+them, so 90 ps at SS stands for 55 ps at TT. Change 7 first kept 10 ps of setup in the router's timing, from the
+worst slacks of runs 20 and 33, where the router read 10 to 12 ps below
+sign-off. Run 40 then missed setup at sign-off by 11.6 ps. Compared
+endpoint by endpoint, at the 806 endpoints under 60 ps of run 40, the
+router reads a median 12 ps below sign-off but up to 27 ps above it, and
+flat timing reads about 10 ps below the router. The worst slacks of two
+layouts had hidden that spread. Change 7 therefore keeps 30 ps, takes no
+buffer or inverter back (their flavour serves slew and load) and no
+register (its clock pin loads the tree), and keeps
+every slew and load limit with the test inputs freed, since run 40's
+swaps had left the test enable trees 46 ps over the slew limit. The
+partition keeps change 4 and its setup repair as in release 1.1: without
+it (run 38) its area rose by 7 um2, to 1,358 um2.

@@ -55,7 +55,17 @@ set setup_repair_options {-few_cells}
 set recover_setup_margin  20
 
 # LVT and SLVT cells go back to RVT on the routed layout where setup keeps
-# 10 ps. The router reads setup 10 to 12 ps below sign-off, and flat
-# timing 13 to 14 ps below the top with its partitions' views (runs 20 and
-# 33), so flat setup keeps about 6 ps.
-set threshold_recovery_margin 10
+# 30 ps. At 806 endpoints under 60 ps of run 40 the router read up to
+# 27 ps above sign-off (median 12 ps below), and flat timing about 10 ps
+# below the router.
+set threshold_recovery_margin 30
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# A boundary delay buffer keeps its clock pins' slew within 90 ps at the
+# slow corner. A BUFx2 ahead of 26 result registers gave 130 ps there and
+# 80 ps at the typical corner, over sign-off's 60 ps (run 40). Typical
+# slews came out at 0.61 times the slow ones.
+set boundary_clock_max_slew 90
