@@ -637,7 +637,62 @@ with two low ties. They were placed with the logic, before the clock tree,
 as ``spare_NN_*`` instances, so their places are those of the hand-off
 DEF. Inputs are tied low and outputs are open, as in the 850 MHz part.
 
-10 Open Items
+10 The Recovered 850 MHz Part
+=============================
+
+10.1 What differs
+-----------------
+
+The recovered part (``iapetus_sf_lp`` and ``sf_bank_lp``) is release
+1.1's function at 850 MHz, laid out afresh for power and area on the
+same die, partition outline and pins. It is the layout that new chip
+integrations take. Chips that already carry release 1.1's layout keep
+it, and it stays buildable and signed off. Its top abstract has release
+1.1's outline and all 335 pins in place (``make handoff-lp``). The items
+that differ for the chip are listed in the table below, from the release
+run (IAPETUS-SF run records, run 42).
+
+=========================================== ====================== ======================
+Item                                        Release 1.1 (run 20)   Recovered (run 42)
+=========================================== ====================== ======================
+Workload power, top with partitions         139.4 mW               108.9 mW
+Partition power at its workload             29.4 mW                21.8 mW
+Idle standard-cell power, share of load     1.136 mW, 7.1%         1.112 mW, 6.7%
+Standard-cell leakage at SS, top            217 uW                 158 uW
+Standard-cell leakage at SS, partition      17.8 uW                16.0 uW
+Static drop at the top, VSS / VDD / VDD_SF  1.56%, 1.45%, 1.39%    1.16%, 1.44%, 1.03%
+Static drop in a partition                  0.30%                  0.34%
+Setup slack at SS, top and partition        +51 ps, +149 ps        +16.2 ps, +78.6 ps
+Hold slack, top and partition               +12.9 ps, +15.8 ps     +8.0 ps, +15.5 ps
+SLVT share of cells, top and partition      4.3%, 0.04%            3.0%, 0.04%
+Spare cells                                 352 in 32 clusters     308 in 28 clusters
+=========================================== ====================== ======================
+
+Each partition macro's clock passes through a clock gate of its own,
+enabled by the macro's chip enable, so a macro is clocked only on the
+edges on which it is read or written. The gates follow the chip enable
+in test mode too (Interface Specification, section 8). Nothing at the
+ports changes. The clock gates sit inside the partition, on ``VDD_SF``.
+
+10.2 Timing views
+-----------------
+
+The recovered part's Liberty views of each level are written from its own
+layout, one session a corner, from the 850 MHz constraints with the
+driving cells left out, as section 8.1 describes. The constraints are
+release 1.1's. The views are in ``build/lp/handoff/views`` after ``make
+handoff-lp``. The partition's views hold the same ports and arcs as
+release 1.1's. Their delays are the new layout's, so a chip that takes
+this part times its paths into the partitions again from these views.
+
+10.3 Spare cells
+----------------
+
+The recovered top holds spare cells in release 1.1's mix (section 8.4),
+1% of its logic cells at placement, placed with the logic before the
+clock tree as ``spare_NN_*`` instances, as in the 1 GHz part.
+
+11 Open Items
 =============
 
 The items below are open, or limit what the figures show.

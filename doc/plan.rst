@@ -935,39 +935,39 @@ power at TT (power run of the sign-off command), leakage at SS comes from
 the libraries, and areas are cell outlines. The partition's table is
 given below, for one copy.
 
-============== ====== ========== ========= ==============
+============== ====== ========== ========== ===============
 Class          Cells  Area (um2) Power (mW) Leakage SS (uW)
-============== ====== ========== ========= ==============
-Macros         6      6,368      13.27     773
-Clock buffers  63     16.5       0.754     0.4
-Registers      1,604  587.4      2.094     5.9
-Logic          7,145  677.7      1.216     8.9
-Hold buffers   1,269  106.2      0.230     1.7
-Setup buffers  336    32.2       0.209     0.7
-Port buffers   136    13.9       0.005     0.3
-Other repair   4      0.3        0.004     0.0
-Standard cells 10,557 1,434.2    4.511     17.8
-============== ====== ========== ========= ==============
+============== ====== ========== ========== ===============
+Macros         6      6,368      13.27      773
+Clock buffers  63     16.5       0.754      0.4
+Registers      1,604  587.4      2.094      5.9
+Logic          7,145  677.7      1.216      8.9
+Hold buffers   1,269  106.2      0.230      1.7
+Setup buffers  336    32.2       0.209      0.7
+Port buffers   136    13.9       0.005      0.3
+Other repair   4      0.3        0.004      0.0
+Standard cells 10,557 1,434.2    4.511      17.8
+============== ====== ========== ========== ===============
 
 Sign-off adds the macros' 11.6 mW for IR analysis (section 6.5) to the
 13.27 mW that their Liberty gives, so the partition draws 29.38 mW. The
 top's table follows.
 
-============== ====== ========== ========= ==============
+============== ====== ========== ========== ===============
 Class          Cells  Area (um2) Power (mW) Leakage SS (uW)
-============== ====== ========== ========= ==============
-Macros         7      59,935     14.21     387
-Clock gates    93     51.9       0.166     25.3
-Clock buffers  492    95.3       1.559     3.4
-Registers      5,557  2,036.0    2.160     32.0
-Logic          17,229 1,757.8    1.056     96.8
-Hold buffers   2,929  235.4      0.162     3.5
-Setup buffers  1,793  227.6      0.713     48.1
-Port buffers   308    30.6       0.065     0.7
-Other repair   156    22.6       0.053     7.2
-Spare cells    352    42.9       0.000     0.3
-Standard cells 28,909 4,500.0    5.933     217.2
-============== ====== ========== ========= ==============
+============== ====== ========== ========== ===============
+Macros         7      59,935     14.21      387
+Clock gates    93     51.9       0.166      25.3
+Clock buffers  492    95.3       1.559      3.4
+Registers      5,557  2,036.0    2.160      32.0
+Logic          17,229 1,757.8    1.056      96.8
+Hold buffers   2,929  235.4      0.162      3.5
+Setup buffers  1,793  227.6      0.713      48.1
+Port buffers   308    30.6       0.065      0.7
+Other repair   156    22.6       0.053      7.2
+Spare cells    352    42.9       0.000      0.3
+Standard cells 28,909 4,500.0    5.933      217.2
+============== ====== ========== ========== ===============
 
 The macros are four partitions' 24.87 mW each and the top's register
 files: 115.5 of the 139.4 mW. The standard cells draw 18.0 mW in the

@@ -29,7 +29,13 @@ has no layout. The rows of runs 22 to 32 marked eco give the ECO stage's
 own report of the routed level, before its changes. Run 28's top stopped
 before its DRC had ended, and run 29 ran only the power and IR checks on
 three grids, whose figures its record gives. Run 33 is the release run
-of release 1.2, whose 850 MHz rows equal run 20's.
+of release 1.2, whose 850 MHz rows equal run 20's. Run 34 timed nothing
+of its own; its area is the breakdown's standard-cell area. The rows of
+runs 35 to 41 marked eco give the ECO stage's own report before its
+changes, and their area is the standard-cell area of the final DEF. Run
+40's partition row is the whole sign-off run of run 36's partition, which
+runs 40 and 41 rebuilt byte for byte, and run 40's top run was stopped
+after its slack and electrical checks had failed.
 
 ==== ============= ========================= =========== ======== ======= ======== ======== ===== ========
 Run  Level         Change                    Stage       WNS ps   TNS ps  Hold ps  Overflow DRC   Area um2
@@ -76,6 +82,19 @@ Run  Level         Change                    Stage       WNS ps   TNS ps  Hold p
 33   iapetus_sf    Release 1.2, 850 MHz      sign-off    +51      0       +13      0        0     4,500
 33   sf_bank_1g    Release 1.2, 1 GHz        sign-off    +98      0       +8       0        0     1,469
 33   iapetus_sf_1g Release 1.2, 1 GHz        sign-off    +56      0       +9       0        0     4,565
+34   sf_bank       Release 1.1 rebuilt       breakdown                                                1,434
+34   iapetus_sf    Release 1.1 rebuilt       breakdown                                                4,500
+35   sf_bank_lp    Gates on the leaf inputs  eco         +67      0       -36      0        0
+36   sf_bank_lp    Gates a level up          eco         +70      0       -2       0        0     1,351
+37   iapetus_sf_lp First layout              eco         +66      0       -49      0        0     4,393
+38   sf_bank_lp    Setup repair where missed eco         +81      0       -1       0        0     1,358
+38   iapetus_sf_lp Chains by clock gate      eco         +73      0       -50      0        0     4,193
+39   iapetus_sf_lp Setup repair, few cells   eco         +50      0       -46      0        0     4,197
+40   iapetus_sf_lp RVT recovery at 10 ps     eco         +31      0       -36      0        0     4,204
+40   sf_bank_lp    Whole run, recorded       sign-off    +79      0       +16      0        0     1,351
+40   iapetus_sf_lp Whole run, stopped        sign-off    -12      -258
+41   iapetus_sf_lp RVT recovery at 30 ps     eco         +35      0       -35      0        0     4,203
+41   iapetus_sf_lp Whole run, recorded       sign-off    +16      0       +8       0        0     4,203
 ==== ============= ========================= =========== ======== ======= ======== ======== ===== ========
 
 2 Records
@@ -97,6 +116,7 @@ Record                     Subject
 09_release_1_1.rst         Runs 17 to 20, functional ECO and release 1.1
 10_mutant_98_proof.rst     Run 21, proof of tracker mutant 98 from reset
 11_speed_grade_1g.rst      Runs 22 to 31, the 1 GHz speed grade and release 1.2
+12_recovery_lp.rst         Runs 34 to 41, the recovered 850 MHz part
 ========================== ==================================================
 
 3 Last Sign-off Runs

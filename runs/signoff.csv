@@ -29,6 +29,21 @@ iapetus_sf_1g,setup_slack_ns,0.056332
 iapetus_sf_1g,synth_cells,22353
 iapetus_sf_1g,timed_endpoints,34931
 iapetus_sf_1g,wire_length_um,256679
+iapetus_sf_lp,bench_lookups_per_kcycle,941
+iapetus_sf_lp,bench_uncontended_latency_cycles,8
+iapetus_sf_lp,cell_area_um2,4203.11
+iapetus_sf_lp,core_area_um2,43012.3
+iapetus_sf_lp,die_area_um2,75282.7
+iapetus_sf_lp,excepted_endpoints,384
+iapetus_sf_lp,exceptions,14
+iapetus_sf_lp,hold_slack_ns,0.007976
+iapetus_sf_lp,max_delays_ns,1.176
+iapetus_sf_lp,period_ns,1.176
+iapetus_sf_lp,power_mw,108.861
+iapetus_sf_lp,setup_slack_ns,0.016189
+iapetus_sf_lp,synth_cells,22194
+iapetus_sf_lp,timed_endpoints,34931
+iapetus_sf_lp,wire_length_um,271348
 sf_bank,bench_lookups_per_kcycle,941
 sf_bank,bench_uncontended_latency_cycles,8
 sf_bank,cell_area_um2,1434.21
@@ -57,3 +72,17 @@ sf_bank_1g,setup_slack_ns,0.097694
 sf_bank_1g,synth_cells,8512
 sf_bank_1g,timed_endpoints,9472
 sf_bank_1g,wire_length_um,123829
+sf_bank_lp,bench_lookups_per_kcycle,941
+sf_bank_lp,bench_uncontended_latency_cycles,8
+sf_bank_lp,cell_area_um2,1351.45
+sf_bank_lp,core_area_um2,11736
+sf_bank_lp,die_area_um2,14874.2
+sf_bank_lp,excepted_endpoints,0
+sf_bank_lp,exceptions,1
+sf_bank_lp,hold_slack_ns,0.015504
+sf_bank_lp,period_ns,1.176
+sf_bank_lp,power_mw,21.7949
+sf_bank_lp,setup_slack_ns,0.078554
+sf_bank_lp,synth_cells,8368
+sf_bank_lp,timed_endpoints,9484
+sf_bank_lp,wire_length_um,124804
