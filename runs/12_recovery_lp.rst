@@ -1,9 +1,9 @@
 .. ----------------------------------------------------------------------
-.. 12_recovery_lp.rst  Runs 34 to 41, the recovered 850 MHz part
+.. 12_recovery_lp.rst  Runs 34 to 42, the recovered 850 MHz part
 .. ----------------------------------------------------------------------
 
 =============================================
-Runs 34 to 41: Recovered 850 MHz Part
+Runs 34 to 42: Recovered 850 MHz Part
 =============================================
 
 1 Starting Point (run 34)
@@ -232,7 +232,80 @@ settings default to the flow's earlier behaviour. Both final DEFs of
 release 1.1 and of the 1 GHz grade were rebuilt from the changed flow
 with their earlier SHA-256.
 
-7 Not checked
+7 Release run (run 42)
+=====================
+
+Release 1.3 was signed off at commit 65b9913 in one clean clone of that
+commit beside the locked limits, with an empty build folder and an empty
+HOME. ``make signoff``, ``make signoff-1g`` and ``make signoff-lp`` ran
+with ``SIGNOFF_FLAGS=--release`` side by side at five threads each, on a
+machine of 15 cores; they took 110, 110 and 111 minutes, most of it the
+tops' DRC (62 to 65 minutes each). The top's abstract of release 1.1 was
+then written (``make build/eco/iapetus_sf/views/iapetus_sf.lef``, which
+the two other hand-offs compare with), and ``make handoff netlist-sims``,
+``make handoff-1g`` and ``make handoff-lp`` ran side by side at four
+threads each in 37, 40 and 39 minutes. ``git status`` of the checkout was
+empty before and after. Each sign-off target ended with its own checks
+(``own checks passed``) and, for the two earlier parts, with the SHA-256
+check of their final DEFs. The verdicts, trimmed to the lines that
+differ between the levels:
+
+::
+
+    signoff run -j 5 signoff/sf_bank.toml --release --out build/signoff/sf_bank
+    SIGNOFF PASS sf_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff run -j 5 signoff/iapetus_sf_eco.toml --release --out build/signoff/iapetus_sf
+    PASS  frozen       7 of 7 items passed, 204 s
+    PASS  drc          3 of 3 items passed, 3714 s
+    SIGNOFF PASS iapetus_sf: 31 passed; not applicable: antenna, rebuilt, faults
+    build/sf_bank/5_final.def: OK
+    build/eco/iapetus_sf/6_eco.def: OK
+
+    signoff run -j 5 signoff/sf_bank_1g.toml --release --out build/1g/signoff/sf_bank_1g
+    SIGNOFF PASS sf_bank_1g: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff run -j 5 signoff/iapetus_sf_1g.toml --release --out build/1g/signoff/iapetus_sf_1g
+    PASS  drc          3 of 3 items passed, 3869 s
+    SIGNOFF PASS iapetus_sf_1g: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    build/1g/sf_bank/5_final.def: OK
+    build/1g/iapetus_sf/5_final.def: OK
+
+    signoff run -j 5 signoff/sf_bank_lp.toml --release --out build/lp/signoff/sf_bank_lp
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS sf_bank_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff run -j 5 signoff/iapetus_sf_lp.toml --release --out build/lp/signoff/iapetus_sf_lp
+    PASS  drc          3 of 3 items passed, 3791 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS iapetus_sf_lp: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every recorded figure of ``sf_bank_lp`` and ``iapetus_sf_lp`` in
+``runs/signoff.csv`` (runs 40 and 41) equals run 42's at the record's
+six digits, wire length included, and so do the own checks' figures of
+section 5 (flat +18.7 ps and +7.3 ps, boundary 30.8 ps and 22.4 ps, SLVT
+3.02% and 0.04%, idle 1.112 mW at 6.7%). The working build of runs 40
+and 41 did not survive to the release run, so their DEFs were not
+compared byte for byte with run 42's. Run 42's final DEFs have these
+SHA-256, for a later rebuild to compare with:
+
+::
+
+    10487bde42ff4360aed16bb7f2cf1def1b95b6d36d60b49c945f457856ecd1db  build/lp/sf_bank/5_final.def
+    e9b5e88b012d90cbcb67775879e6a66b61fb6251b28453e38ae1a8a56a8995eb  build/lp/iapetus_sf/5_final.def
+
+``make handoff-lp`` wrote the part's 27 views and their ``SHA256SUMS`` into
+``build/lp/handoff/views``, read back all 12 of them that a tool reads
+(three Liberty views and the LEF of the top, three SPEF files and the
+netlist of each level), ran the netlist simulations, and found the top's
+abstract to have release 1.1's outline and its 335 pins, none changed,
+missing or added.
+
+After the run had ended, ``make breakdown-lp`` ran on a copy of its
+build folder, outside the release checkout. Its classes of both levels
+equal those of run 41 in section 5 (partition 9,656 cells, 1,351.45 um2,
+404 hold buffers, 16.0 uW at SS; top 26,365 cells, 4,203.11 um2, 539
+hold buffers, 158 uW at SS).
+
+8 Not checked
 =============
 
 - The macros' read data now hold their last word after an access, so

@@ -35,7 +35,9 @@ runs 35 to 41 marked eco give the ECO stage's own report before its
 changes, and their area is the standard-cell area of the final DEF. Run
 40's partition row is the whole sign-off run of run 36's partition, which
 runs 40 and 41 rebuilt byte for byte, and run 40's top run was stopped
-after its slack and electrical checks had failed.
+after its slack and electrical checks had failed. Run 42 is the release
+run of release 1.3, at one commit, whose 850 MHz and 1 GHz rows equal
+runs 20 and 33 and whose recovered rows equal runs 40 and 41.
 
 ==== ============= ========================= =========== ======== ======= ======== ======== ===== ========
 Run  Level         Change                    Stage       WNS ps   TNS ps  Hold ps  Overflow DRC   Area um2
@@ -95,6 +97,12 @@ Run  Level         Change                    Stage       WNS ps   TNS ps  Hold p
 40   iapetus_sf_lp Whole run, stopped        sign-off    -12      -258
 41   iapetus_sf_lp RVT recovery at 30 ps     eco         +35      0       -35      0        0     4,203
 41   iapetus_sf_lp Whole run, recorded       sign-off    +16      0       +8       0        0     4,203
+42   sf_bank       Release 1.3, 850 MHz      sign-off    +149     0       +16      0        0     1,434
+42   iapetus_sf    Release 1.3, 850 MHz      sign-off    +51      0       +13      0        0     4,500
+42   sf_bank_1g    Release 1.3, 1 GHz        sign-off    +98      0       +8       0        0     1,469
+42   iapetus_sf_1g Release 1.3, 1 GHz        sign-off    +56      0       +9       0        0     4,565
+42   sf_bank_lp    Release 1.3, recovered    sign-off    +79      0       +16      0        0     1,351
+42   iapetus_sf_lp Release 1.3, recovered    sign-off    +16      0       +8       0        0     4,203
 ==== ============= ========================= =========== ======== ======= ======== ======== ===== ========
 
 2 Records
@@ -116,28 +124,29 @@ Record                     Subject
 09_release_1_1.rst         Runs 17 to 20, functional ECO and release 1.1
 10_mutant_98_proof.rst     Run 21, proof of tracker mutant 98 from reset
 11_speed_grade_1g.rst      Runs 22 to 31, the 1 GHz speed grade and release 1.2
-12_recovery_lp.rst         Runs 34 to 41, the recovered 850 MHz part
+12_recovery_lp.rst         Runs 34 to 42, the recovered 850 MHz part and release 1.3
 ========================== ==================================================
 
 3 Last Sign-off Runs
 ====================
 
-The verdicts of the release run of release 1.2 (run 33) are quoted
-below: ``make signoff SIGNOFF_FLAGS=--release`` and ``make signoff-1g
-SIGNOFF_FLAGS=--release`` from a clean checkout beside the locked limits,
-at commits 20fa74e and 53da189 of the same checkout (section 7 of the
-record of runs 22 to 33 gives the order).
+The verdicts of the release run of release 1.3 (run 42) are quoted
+below: ``make signoff SIGNOFF_FLAGS=--release``, ``make signoff-1g
+SIGNOFF_FLAGS=--release`` and ``make signoff-lp SIGNOFF_FLAGS=--release``
+side by side in one clean clone of commit 65b9913 beside the locked
+limits, with an empty build folder and an empty HOME (section 7 of the
+record of runs 34 to 42 gives the order and the hand-offs).
 
 ::
 
-    signoff run -j 4 signoff/sf_bank.toml --release --out build/signoff/sf_bank
+    signoff run -j 5 signoff/sf_bank.toml --release --out build/signoff/sf_bank
     PASS  lock         3 of 3 items passed, 0 s
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS sf_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-    signoff run -j 4 signoff/iapetus_sf_eco.toml --release --out build/signoff/iapetus_sf
-    PASS  frozen       7 of 7 items passed, 208 s
-    PASS  drc          3 of 3 items passed, 4041 s
+    signoff run -j 5 signoff/iapetus_sf_eco.toml --release --out build/signoff/iapetus_sf
+    PASS  frozen       7 of 7 items passed, 204 s
+    PASS  drc          3 of 3 items passed, 3714 s
             note: the deck ran on 154 of the die's 768 windows; --seed draws others
     PASS  levels       1 of 1 items passed, 0 s
     PASS  record       17 of 17 items passed, 0 s
@@ -146,14 +155,30 @@ record of runs 22 to 33 gives the order).
     build/sf_bank/5_final.def: OK
     build/eco/iapetus_sf/6_eco.def: OK
 
-    signoff run -j 8 signoff/sf_bank_1g.toml --release --out build/1g/signoff/sf_bank_1g
+    signoff run -j 5 signoff/sf_bank_1g.toml --release --out build/1g/signoff/sf_bank_1g
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS sf_bank_1g: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-    signoff run -j 8 signoff/iapetus_sf_1g.toml --release --out build/1g/signoff/iapetus_sf_1g
-    PASS  drc          3 of 3 items passed, 2297 s
+    signoff run -j 5 signoff/iapetus_sf_1g.toml --release --out build/1g/signoff/iapetus_sf_1g
+    PASS  drc          3 of 3 items passed, 3869 s
             note: the deck ran on 154 of the die's 768 windows; --seed draws others
     PASS  levels       1 of 1 items passed, 0 s
     PASS  goals        4 of 4 items passed, 0 s
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS iapetus_sf_1g: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+    build/1g/sf_bank/5_final.def: OK
+    build/1g/iapetus_sf/5_final.def: OK
+
+    signoff run -j 5 signoff/sf_bank_lp.toml --release --out build/lp/signoff/sf_bank_lp
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS sf_bank_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    signoff run -j 5 signoff/iapetus_sf_lp.toml --release --out build/lp/signoff/iapetus_sf_lp
+    PASS  drc          3 of 3 items passed, 3791 s
+            note: the deck ran on 154 of the die's 768 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS iapetus_sf_lp: 30 passed; not applicable: frozen, antenna, rebuilt, faults
