@@ -21,7 +21,7 @@ comma := ,
 # ----------------------------------------------------------------------
 
 ASAP7_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
-MACROS        := fakeram_256x128 fakeram7_256x34 fakeregfile_32x46 fakeregfile_64x64
+MACROS        ?= fakeram_256x128 fakeram7_256x34 fakeregfile_32x46 fakeregfile_64x64
 
 # Slow corner. The RVT sequential library comes first, because it sets the
 # units (ps, fF) and is the only one read for flops and clock gates.
