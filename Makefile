@@ -100,7 +100,7 @@ ci: ci-bank-place ci-early ci-function tests ci-early-parts
 # run side by side
 .PHONY: ci-early-parts
 ci-early-parts:
-	$(MAKE) -j2 --output-sync=recurse ci-early-1g ci-early-lp
+	$(MAKE) -j3 --output-sync=recurse ci-early-1g ci-early-lp ci-early-wide
 
 # The 1 GHz grade's levels, placed and synthesized in its own folder
 .PHONY: ci-early-1g
@@ -238,8 +238,10 @@ abstract-1g: $(TOP_VIEWS_DIR)/iapetus_sf.lef
 # own configurations (grade_lp/grade.mk)
 .PHONY: signoff-lp handoff-lp abstract-lp ci-early-lp breakdown-lp
 
+# Both final DEFs must keep run 42's SHA-256
 signoff-lp:
 	$(MAKE) GRADE=lp signoff-grade
+	sha256sum -c grade_lp/release_1.3_defs.sha256
 
 # Hand-off views, read-back and netlist runs of the part, and its top's
 # abstract held to release 1.1's outline and pins
@@ -257,6 +259,40 @@ ci-early-lp:
 
 breakdown-lp:
 	$(MAKE) GRADE=lp breakdown
+
+# ----------------------------------------------------------------------
+# 256x256 derivative
+# ----------------------------------------------------------------------
+
+# The recovered part with two 256x256 precise macros in each partition:
+# a new partition in build/wide, signed off with the recovered part's
+# routed top (grade_wide/grade.mk)
+.PHONY: signoff-wide handoff-wide abstract-wide ci-early-wide breakdown-wide pin-table-wide
+
+signoff-wide:
+	$(MAKE) GRADE=wide signoff-grade
+
+handoff-wide:
+	$(MAKE) GRADE=wide handoff netlist-sims
+	$(MAKE) abstract-wide
+
+abstract-wide: $(TOP_VIEWS_DIR)/iapetus_sf.lef
+	tclsh scripts/handoff/same_abstract.tcl $< build/wide/handoff/views/iapetus_sf.lef iapetus_sf \
+	  > build/wide/handoff/same_abstract.log || { cat build/wide/handoff/same_abstract.log; exit 1; }
+	cat build/wide/handoff/same_abstract.log
+
+ci-early-wide:
+	$(MAKE) GRADE=wide ci-early
+
+breakdown-wide:
+	$(MAKE) GRADE=wide breakdown
+
+# The derivative's partition pins are the recovered partition's, taken
+# from its floorplan
+pin-table-wide:
+	$(MAKE) GRADE=lp place-bank
+	$(PYTHON) scripts/pin_table.py build/lp/sf_bank/1_floorplan.def grade_wide/sf_bank_pins.tcl \
+	  "Signal pins of the recovered partition" "the recovered part's partition floorplan" pin-table-wide
 
 # ----------------------------------------------------------------------
 # Breakdown of a part by class

@@ -272,7 +272,7 @@ SIM_NETLISTS_rail        = $(SIM_FINAL_TOP), partitions as RTL in the rail model
 
 netlist_sim_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -o $(SIM_FINAL_BANK) -o $(SIM_FINAL_TOP) \
                      OWN_DIR=$(HANDOFF_SIMS) OWN_BANK_FINAL=$(SIM_FINAL_BANK) OWN_TOP_FINAL=$(SIM_FINAL_TOP) \
-                     BANK_NETLIST=$(SIM_FINAL_BANK) TOP_NETLIST=$(SIM_FINAL_TOP) OWN_RAIL_TOP=$(SIM_FINAL_TOP)
+                     BANK_NETLIST=$(SIM_FINAL_BANK) TOP_NETLIST=$(SIM_FINAL_TOP) OWN_TOP_SYNTH=$(SIM_FINAL_TOP) OWN_RAIL_TOP=$(SIM_FINAL_TOP)
 
 # $(call netlist_sim,RUN): one run, its summary, and its name in the
 # list of failures

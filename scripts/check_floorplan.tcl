@@ -11,6 +11,19 @@ set def_file $::env(DEF)
 set platform $::env(FLOW_HOME)/platforms/asap7
 source flow/$design/setup.tcl
 
+# A part's macros and precise row come from its own settings, read apart
+# so that no other setting of the part changes the rules below
+if {[info exists ::env(FLOW_GRADE)]} {
+  namespace eval grade { source grade_$::env(FLOW_GRADE)/$::design.tcl }
+  foreach name {macro_masters precise_master precise_count} {
+    if {[info exists grade::$name]} { set $name [set grade::$name] }
+  }
+}
+if {![info exists precise_master]} {
+  set precise_master fakeram_256x128
+  set precise_count  4
+}
+
 # ----------------------------------------------------------------------
 # Targets of the specification
 # ----------------------------------------------------------------------
@@ -22,10 +35,15 @@ set spec_top_layer     M6
 set spec_pin_layer     M5
 set spec_supply_layer  M6
 set spec_chains        2
-set spec_precise       {MY R0 MY R0}
 set spec_coarse        {MY R0}
-set spec_column        22.0
 set spec_column_slack  4.0
+
+# Precise row of each memory build: orientations west to east and the
+# width of a way-logic column
+set spec_rows {
+  fakeram_256x128  {{MY R0 MY R0} 22.0}
+  fakeram7_256x256 {{MY R0} 43.8}
+}
 
 # ----------------------------------------------------------------------
 # Reading
@@ -118,10 +136,16 @@ proc macros_by_x {master} {
   lsort -real -index 0 $found
 }
 
-set precise [macros_by_x fakeram_256x128]
+if {![dict exists $spec_rows $precise_master]} {
+  error "check_floorplan: no precise row is specified for $precise_master"
+}
+lassign [dict get $spec_rows $precise_master] spec_precise spec_column
+set spec_count [llength $spec_precise]
+
+set precise [macros_by_x $precise_master]
 set coarse  [macros_by_x fakeram7_256x34]
-rule macro_count [expr {[llength $precise] == 4 && [llength $coarse] == 2}] \
-  "[llength $precise] fakeram_256x128, [llength $coarse] fakeram7_256x34"
+rule macro_count [expr {[llength $precise] == $spec_count && [llength $coarse] == 2}] \
+  "[llength $precise] $precise_master, [llength $coarse] fakeram7_256x34, wanted $spec_count and 2"
 
 set orientations [lmap macro $precise { lindex $macro 4 }]
 rule precise_orient [expr {$orientations eq $spec_precise}] "west to east $orientations, wanted $spec_precise"
@@ -131,17 +155,31 @@ rule coarse_orient [expr {$orientations eq $spec_coarse}] "west to east $orienta
 set names [lmap macro $precise { lindex $macro 5 }]
 rule precise_order [expr {$names eq [lsort -dictionary $names]}] "west to east $names"
 
-if {[llength $precise] == 4 && [llength $coarse] == 2} {
+if {[llength $precise] == $spec_count && [llength $coarse] == 2} {
   set south [tcl::mathfunc::max {*}[lmap macro $precise { expr {abs([lindex $macro 1] - $core_y0)} }]]
   rule precise_south [expr {$south < 0.3}] "precise macros [format %.3f $south] um at most from the south core edge"
 
-  lassign [lrange $precise 0 3] west inner_west inner_east east
-  set column_west [expr {[lindex $inner_west 0] - [lindex $west 2]}]
-  set column_east [expr {[lindex $east 0] - [lindex $inner_east 2]}]
-  set back        [expr {[lindex $inner_east 0] - [lindex $inner_west 2]}]
-  set column_ok [expr {abs($column_west - $spec_column) <= $spec_column_slack && abs($column_east - $spec_column) <= $spec_column_slack}]
-  rule columns [expr {$column_ok && abs($column_west - $column_east) < 0.1 && $back < 0.5}] \
-    "way-logic columns [format %.2f $column_west] and [format %.2f $column_east] um (about $spec_column), middle pair [format %.2f $back] um apart"
+  # Each pair faces its column, and neighbouring pairs stand back to back
+  set columns {}
+  set backs {}
+  for {set index 0} {$index < $spec_count} {incr index 2} {
+    lassign [lrange $precise $index [expr {$index + 1}]] pair_west pair_east
+    lappend columns [expr {[lindex $pair_east 0] - [lindex $pair_west 2]}]
+    if {$index > 0} {
+      lappend backs [expr {[lindex $pair_west 0] - [lindex [lindex $precise [expr {$index - 1}]] 2]}]
+    }
+  }
+  set west [lindex $precise 0]
+  set east [lindex $precise end]
+  set column_ok 1
+  foreach column $columns {
+    if {abs($column - $spec_column) > $spec_column_slack || abs($column - [lindex $columns 0]) >= 0.1} { set column_ok 0 }
+  }
+  foreach back $backs {
+    if {$back >= 0.5} { set column_ok 0 }
+  }
+  rule columns $column_ok \
+    "way-logic columns [lmap column $columns { format %.2f $column }] um (about $spec_column), pairs [lmap back $backs { format %.2f $back }] um apart"
 
   lassign $coarse coarse_west coarse_east
   set west_ok [expr {abs([lindex $coarse_west 0] - $core_x0) < 0.3 && [lindex $coarse_west 1] >= [lindex $west 3] + $coarse_halo - 0.3}]

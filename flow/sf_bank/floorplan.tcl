@@ -26,13 +26,19 @@ proc macros_of {master} {
 # Macros by master
 # ----------------------------------------------------------------------
 
-# Precise macros hold two ways each, way pairs in name order from west
-# to east. Coarse macros hold one way each.
-set precise [macros_of fakeram_256x128]
-set coarse  [macros_of fakeram7_256x34]
-if {[llength $precise] != 4 || [llength $coarse] != 2} {
-  error "floorplan: expected 4 fakeram_256x128 and 2 fakeram7_256x34, found [llength $precise] and [llength $coarse]"
+# Precise macros hold the ways in name order from west to east, two
+# ways each in 256x128 macros and four in 256x256 ones. Coarse macros
+# hold one way each.
+if {![info exists precise_master]} {
+  set precise_master fakeram_256x128
+  set precise_count  4
 }
+set precise [macros_of $precise_master]
+set coarse  [macros_of fakeram7_256x34]
+if {[llength $precise] != $precise_count || [llength $coarse] != 2} {
+  error "floorplan: expected $precise_count $precise_master and 2 fakeram7_256x34, found [llength $precise] and [llength $coarse]"
+}
+set column_count [expr {$precise_count / 2}]
 
 set precise_master [[lindex $precise 0] getMaster]
 set coarse_master  [[lindex $coarse 0] getMaster]
@@ -67,18 +73,18 @@ foreach inst [$block getInsts] {
 # way-logic columns take up what the utilization leaves of the width.
 set core_h      [snap_up [expr {$precise_h + $coarse_halo + $coarse_h}] $row_h]
 set core_needed [expr {($cell_area + $macro_area) / $target_utilization}]
-set column_w    [expr {($core_needed / $core_h - 4 * $precise_w) / 2}]
+set column_w    [expr {($core_needed / $core_h - $precise_count * $precise_w) / $column_count}]
 set column_w    [expr {min(max($column_w, $column_width_min), $column_width_max)}]
-set core_w      [snap_up [expr {4 * $precise_w + 2 * $column_w}] $site_w]
+set core_w      [snap_up [expr {$precise_count * $precise_w + $column_count * $column_w}] $site_w]
 if {$core_w * $core_h < $core_needed} {
   set core_h [snap_up [expr {$core_needed / $core_w}] $row_h]
 }
-set column_w    [expr {($core_w - 4 * $precise_w) / 2}]
+set column_w    [expr {($core_w - $precise_count * $precise_w) / $column_count}]
 
 # A speed grade keeps the core of the part that it derives from
 if {[info exists fixed_core]} {
   lassign $fixed_core core_w core_h
-  set column_w [expr {($core_w - 4 * $precise_w) / 2}]
+  set column_w [expr {($core_w - $precise_count * $precise_w) / $column_count}]
 }
 
 set aspect [expr {max($core_w, $core_h) / min($core_w, $core_h)}]
@@ -102,10 +108,16 @@ puts [format "floorplan: core %.2f x %.2f um, columns %.2f um, cells %.0f um2, m
 # Macro placement
 # ----------------------------------------------------------------------
 
-# Precise row along the south edge: MY R0 MY R0. Each pair faces its own
-# column, and the middle two stand back to back.
+# Precise row along the south edge in pairs, MY then R0. Each pair faces
+# its own column, and neighbouring pairs stand back to back.
+set orientations {}
+set gaps {}
+for {set pair 0} {$pair < $column_count} {incr pair} {
+  lappend orientations MY R0
+  lappend gaps $column_w 0
+}
 set x $core_x0
-foreach inst $precise orientation {MY R0 MY R0} gap [list $column_w 0 $column_w 0] {
+foreach inst $precise orientation $orientations gap $gaps {
   place_macro -macro_name [$inst getName] -location [list $x $core_y0] -orientation $orientation
   set x [expr {$x + $precise_w + $gap}]
 }
@@ -144,7 +156,24 @@ set cluster_w   [expr {1.25 * $port_count * $pin_pitch_tracks * $track_pitch}]
 set cluster_x1  [expr {$core_x1 - $coarse_w - $macro_halo - $pin_corner_gap}]
 set cluster_x0  [expr {$cluster_x1 - $cluster_w}]
 
-set_io_pin_constraint -pin_names [all_inputs] -region top:$cluster_x0-$cluster_x1
-set_io_pin_constraint -pin_names [all_outputs] -region top:$cluster_x0-$cluster_x1
-place_pins -hor_layers M4 -ver_layers $pin_layer \
-  -min_distance $pin_pitch_tracks -min_distance_in_tracks
+# A derivative keeps the pins of the part that it replaces, shape for
+# shape, from a table of that part's floorplan (pin_table).
+if {[info exists pin_table]} {
+  source $pin_table
+  if {[llength $pin_shapes] != $port_count} {
+    error "floorplan: $pin_table has [llength $pin_shapes] pins, the design $port_count"
+  }
+  foreach shape $pin_shapes {
+    lassign $shape name layer x0 y0 x1 y1
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "floorplan: no port $name" }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
+    $bpin setPlacementStatus PLACED
+  }
+} else {
+  set_io_pin_constraint -pin_names [all_inputs] -region top:$cluster_x0-$cluster_x1
+  set_io_pin_constraint -pin_names [all_outputs] -region top:$cluster_x0-$cluster_x1
+  place_pins -hor_layers M4 -ver_layers $pin_layer \
+    -min_distance $pin_pitch_tracks -min_distance_in_tracks
+}

@@ -9,7 +9,7 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set nldm     $platform/lib/NLDM
 set banks    {u_bank0 u_bank1 u_bank2 u_bank3}
-set macros   {fakeram_256x128 fakeram7_256x34 fakeregfile_32x46 fakeregfile_64x64}
+set macros   {fakeram_256x128 fakeram7_256x256 fakeram7_256x34 fakeregfile_32x46 fakeregfile_64x64}
 
 # A script that can't run says FAIL and stops.
 proc give_up {text} {

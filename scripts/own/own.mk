@@ -22,7 +22,11 @@ OWN_TOP_DEF    ?= $(TOP_FINAL).def
 
 # The top netlist of the VDD_SF-off run: the synthesized one until the
 # top is signed off, then the final one
-OWN_RAIL_TOP ?= $(TOP_NETLIST)
+OWN_TOP_SYNTH ?= $(TOP_NETLIST)
+OWN_RAIL_TOP  ?= $(OWN_TOP_SYNTH)
+
+# The bank RTL of the part, whose top module the rail model wraps
+OWN_BANK_SOURCE ?= rtl/bank/sf_bank.v
 
 # The top's constraints of each mode
 own_sdc ?= constraints/iapetus_sf_$(1).sdc
@@ -78,14 +82,14 @@ $(OWN_DIR)/sim/sf_bank_synth.v: scripts/own/netlist_copy.tcl own-always
 
 $(OWN_DIR)/sim/iapetus_sf_synth.v: scripts/own/netlist_copy.tcl own-always
 	@mkdir -p $(@D)
-	@tclsh scripts/own/netlist_copy.tcl -rvt $(TOP_NETLIST) $@
+	@tclsh scripts/own/netlist_copy.tcl -rvt $(OWN_TOP_SYNTH) $@
 
 $(OWN_DIR)/sim/iapetus_sf_rail.v: scripts/own/netlist_copy.tcl own-always
 	@mkdir -p $(@D)
 	@tclsh scripts/own/netlist_copy.tcl -rvt $(OWN_RAIL_TOP) $@
 
 # The bank RTL under another name, inside the bank's rail model
-$(OWN_DIR)/sim/own_bank_core.v: rtl/bank/sf_bank.v scripts/own/netlist_copy.tcl
+$(OWN_DIR)/sim/own_bank_core.v: $(OWN_BANK_SOURCE) scripts/own/netlist_copy.tcl
 	@mkdir -p $(@D)
 	@tclsh scripts/own/netlist_copy.tcl $< $@ sf_bank own_bank_core
 
