@@ -692,7 +692,51 @@ The recovered top holds spare cells in release 1.1's mix (section 8.4),
 1% of its logic cells at placement, placed with the logic before the
 clock tree as ``spare_NN_*`` instances, as in the 1 GHz part.
 
-11 Open Items
+11 The 256x256 Derivative
+=========================
+
+The 256x256 derivative (``iapetus_sf_wide`` and ``sf_bank_wide``) is the
+recovered part with the precise ways of each partition in two 256x256
+macros instead of four 256x128 macros. Its top is the recovered part's
+layout, byte for byte, so its die, abstract, pins, bumps, grid and clock
+insertion at the ports are the recovered part's (section 10). The
+partitions keep their outline, pins and ports. The items that differ for
+the chip are listed in the table below. The recovered part's figures come
+from the release run (run 42), and the derivative's are estimates made
+from them in the IAPETUS-SF Implementation Plan, section 15 (The 256x256
+Derivative), until its own sign-off measures them.
+
+============================================== ===================== =====================
+Item                                           Recovered (run 42)    Derivative
+============================================== ===================== =====================
+Macros in the block                            27                    19
+Precise macros in each partition               4 of 256x128          2 of 256x256
+March C- engines in each partition             6                     4
+Macro power for IR analysis, each partition    11.6 mW               11.6 mW
+Workload power, top with partitions            108.9 mW              about 98.6 mW
+Partition power at its workload                21.8 mW               about 19.2 mW
+Macro leakage, each partition (typical view)   773 uW                516 uW
+Standard-cell leakage at SS, top and partition 158 uW, 16.0 uW       158 uW, about 15.5 uW
+============================================== ===================== =====================
+
+The memory test covers every cell of the bank macros and takes as long
+as before. ``BIST_CTRL.BANKS`` tests 16 bank macros. In ``BIST_FAIL``
+bits ``3 + 6k`` and ``4 + 6k`` both report precise macro 0 of bank k
+(ways 0 to 3), and bits ``5 + 6k`` and ``6 + 6k`` precise macro 1
+(ways 4 to 7), as the Memory test section of the IAPETUS-SF Interface
+Specification gives. The kit's view of the 256x256 prices a clock edge
+and its leakage as the 256x128's, so the savings of power and leakage
+above come from that model. The IR analysis takes 5.0 mW for each
+256x256, twice a 256x128, so the package sees the same bumps and the same
+power for IR analysis.
+
+The partition's Liberty views are written from the derivative's own
+layout, one session a corner, as section 10.2 describes. They hold the
+same ports and arcs as the recovered partition's with new delays, and
+the top is signed off with them. A chip that takes this part times its
+paths into the partitions again from these views.
+
+12 Open Items
 =============
 
 The items below are open, or limit what the figures show.

@@ -465,7 +465,8 @@ BIST_FAIL     [26:0]  MACRO          0     One bit for each failing macro
 was last cleared. The counters count from zero after reset and wrap. The
 bits of ``BIST_FAIL`` are 0 and 1 for the attribute macros, 2 for the snoop
 queue, and ``3 + 6k + m`` for macro ``m`` of bank ``k`` (``m`` 0 to 3 the
-precise macros, 4 and 5 the coarse macros).
+precise macros, 4 and 5 the coarse macros). In the 256x256 derivative
+each bit keeps its ways, as section 6 gives.
 
 ``LOOKUPS`` counts the bank accesses that a bank performs: an access counts
 when the bank registers it at its input (stage B0), on the edge after the
@@ -614,6 +615,28 @@ error response and nothing starts. Software clears ``CTRL.LINK_EN``, polls
 is 0, reads the result and sets ``LINK_EN`` again. A bank test destroys the
 filter contents, so the caches must be flushed first, as for banks off. It
 ends with the clearing of all sets. The banks test their macros in parallel.
+
+The 256x256 derivative (``sf_bank_wide`` and ``iapetus_sf_wide``) holds
+the precise ways of a bank in two 256x256 macros, ways 0 to 3 in macro 0
+and ways 4 to 7 in macro 1. A ``BANKS`` test there covers every cell of
+its 16 bank macros and takes as long as in the other parts. The
+partition's ``bist_fail`` keeps its six bits and ``BIST_FAIL`` its 27,
+and each bit reports the macro that holds its ways, as listed in the
+table below for bank ``k``.
+
+============= ============= ============================= ============================
+``bist_fail`` ``BIST_FAIL`` Other parts                   256x256 derivative
+============= ============= ============================= ============================
+0             ``3 + 6k``    Precise macro 0, ways 0 and 1 Precise macro 0, ways 0 to 3
+1             ``4 + 6k``    Precise macro 1, ways 2 and 3 Precise macro 0, ways 0 to 3
+2             ``5 + 6k``    Precise macro 2, ways 4 and 5 Precise macro 1, ways 4 to 7
+3             ``6 + 6k``    Precise macro 3, ways 6 and 7 Precise macro 1, ways 4 to 7
+4             ``7 + 6k``    Coarse macro 0                Coarse macro 0
+5             ``8 + 6k``    Coarse macro 1                Coarse macro 1
+============= ============= ============================= ============================
+
+In the derivative bits 1 and 3 of a bank always equal bits 0 and 2, so a
+fault in a precise macro sets both of its bits.
 
 7 Resets
 ========

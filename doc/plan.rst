@@ -208,6 +208,10 @@ Because a precise way must stay 64 bits to hold the full tag, the four
 therefore only move down, and 6 to 8 ways are accepted in this design, not
 10.
 
+The 256x256 derivative holds the eight precise ways of a bank in two
+``fakeram7_256x256`` macros instead, and has 19 macros in all (section
+15.1).
+
 5 Clocks, Resets and Modes
 ==========================
 
@@ -1168,3 +1172,327 @@ every slew and load limit with the test inputs freed, since run 40's
 swaps had left the test enable trees 46 ps over the slew limit. The
 partition keeps change 4 and its setup repair as in release 1.1: without
 it (run 38) its area rose by 7 um2, to 1,358 um2.
+
+15 The 256x256 Derivative
+=========================
+
+15.1 Memories
+-------------
+
+The 256x256 derivative (``sf_bank_wide`` and ``iapetus_sf_wide``, with
+its settings in ``grade_wide/``) is the recovered part of section 14 with
+the precise ways of each bank in two ``fakeram7_256x256`` macros instead
+of four ``fakeram_256x128``. Its function, ports, registers, partition
+outline and pins are the recovered part's, and its top is the recovered
+part's routed top (run 42's final DEF), byte for byte. The RTL change is a
+patch applied on top of the recovered part's patches
+(``grade_wide/wide_rtl.patch``). The macros of the derivative are listed
+in the table below.
+
+================== ===================== ====================== ============ ======== ==== =====
+Use                Kit macro             Wrapper                Size (um)    Per bank Top  Total
+================== ===================== ====================== ============ ======== ==== =====
+Precise ways       ``fakeram7_256x256``  ``sf_sram_sp_256x256`` 33.25 x 84.0 2        0    8
+Coarse ways        ``fakeram7_256x34``   ``sf_sram_sp_256x34``  8.93 x 42.0  2        0    8
+Request attributes ``fakeregfile_32x46`` ``sf_sram_tp_32x46``   6.08 x 16.8  0        2    2
+Snoop queue        ``fakeregfile_64x64`` ``sf_sram_tp_64x64``   8.36 x 28.0  0        1    1
+All macros                                                                   4        3    19
+================== ===================== ====================== ============ ======== ==== =====
+
+A 256x256 has its 523 signal and clock pins on ``M4`` along its west
+edge when placed R0. The read data ``rd_out[255:0]`` lie from y 0.05 to
+36.79 um, the write data from 39.74 to 76.49 um, and the address, write
+enable, chip enable and clock from 79.44 to 83.74 um. The data pins are
+0.144 um apart, one on every third ``M4`` track, which is half the pitch
+of a 256x128.
+
+The kit's view of the 256x256 is that of the 256x128 with twice the
+width and area. It has the same 218 ps read, the same setup and hold
+times, 1.345 pJ for each clock edge and 128.9 uW of leakage, at the
+typical corner only, so the figures on macro paths remain estimates as
+in section 4. For IR analysis the derivative's limits take 5.0 mW for
+each 256x256, since one access moves the bits of two 256x128 accesses,
+and 0.8 mW for each 256x34. A partition's four macros therefore draw
+11.6 mW, as its six did.
+
+15.2 Ways and memory test
+-------------------------
+
+Way w sits in precise macro w/4. Macro 0 holds ways 0 to 3 and macro 1
+ways 4 to 7, and each way keeps its 64-bit place in the 512-bit set.
+Every lookup reads both precise macros and both coarse macros at B1 and
+writes them at B4. The precise-ways parameter stays 8. With fewer ways
+the top of macro 1's word is left unused, as the top of the last word is
+in the recovered part.
+
+Each 256x256 has its own clock gate, enabled by its chip enable, and its
+wrapper holds its BIST multiplexer. The memory test has four March C-
+engines, two of 256 bits and two of 34 bits, one for each macro, and
+they run in parallel. Together they cover every cell of the four macros,
+2 x 256 x 256 + 2 x 256 x 34 = 148,480 bits in each bank, which are the
+same cells that the recovered part's six engines cover. Each engine makes
+10 operations on each of the 256 words (2,560 cycles), and the clear of
+the 256 sets follows, so a bank test takes as long as in the recovered
+part.
+
+The partition's ports do not change, and ``bist_fail[5:0]`` keeps its
+width. Each bit keeps its ways, as the table below shows, so bits 1 and 3
+always equal bits 0 and 2.
+
+=== =============================== ===============================
+Bit Recovered part                  Derivative
+=== =============================== ===============================
+0   Precise macro 0, ways 0 and 1   Precise macro 0, ways 0 to 3
+1   Precise macro 1, ways 2 and 3   Precise macro 0, ways 0 to 3
+2   Precise macro 2, ways 4 and 5   Precise macro 1, ways 4 to 7
+3   Precise macro 3, ways 6 and 7   Precise macro 1, ways 4 to 7
+4   Coarse macro 0                  Coarse macro 0
+5   Coarse macro 1                  Coarse macro 1
+=== =============================== ===============================
+
+The top does not change, and bit m of bank k stays bit ``3 + 6k + m`` of
+``BIST_FAIL``. A fault in a 256x256 therefore sets two bits, and a set
+bit names four ways instead of two. The Memory test section of the
+IAPETUS-SF Interface Specification gives the bits as software reads
+them.
+
+15.3 Changes for the chip
+-------------------------
+
+The items that change for the chip are listed in the table below, for
+one bank unless the node is named.
+
+=============================================== ============== ==========
+Item                                            Recovered part Derivative
+=============================================== ============== ==========
+Macros in the node                              27             19
+Precise macros                                  4              2
+Precise macro clock edges in one lookup         8              4
+All macro clock edges in one lookup             12             8
+Macro wrappers with a BIST multiplexer          6              4
+Macro clock gates                               6              4
+March C- engines                                6              4
+Bits under the memory test                      148,480        148,480
+Macro power for IR analysis                     11.6 mW        11.6 mW
+=============================================== ============== ==========
+
+A lookup clocks each macro on two edges (B1 and B4), so two precise
+macros halve the precise edges. The node has eight wrappers and eight
+clock gates fewer. Each partition's power at the workload is expected to
+fall by about 2.6 mW, and its macros' leakage by a third (section 15.6).
+Both figures follow the kit's typical view, which prices a 256x256 edge
+like a 256x128 edge, and they are estimates. The top's own power, clock
+tree and leakage are run 42's, since its layout does not change.
+
+The partition's timing views are new. Its slow, typical and fast Liberty
+views are written from the derivative's own layout, with the same ports
+and arcs as the recovered partition's and its own delays, and the top is
+signed off with them on run 42's top layout and extraction. The top's
+boundary registers were placed against the recovered partition's clock
+insertion, so the derivative's partition must keep its own boundary
+registers within the window of section 15.7.
+
+15.4 Partition floorplan
+------------------------
+
+The partition keeps release 1.1's outline (112.43 x 132.30 um) and core
+(110.268 x 130.14 um). Its pins are placed from a table taken from the
+recovered partition's floorplan. The sizes are derived in the table
+below.
+
+=================================== ====================================== ============
+Item                                Derivation                             Value
+=================================== ====================================== ============
+Precise macros                      2 x 33.25                              66.50 um
+Way-logic column                    110.268 - 66.50                        43.77 um
+Rows in the column                  43.77 - 2 x 1.08 (halos)               41.61 um
+Rows in the recovered columns       2 x (21.69 - 2 x 1.08)                 39.07 um
+Macro area                          2 x 33.25 x 84.0 + 2 x 8.93 x 42.0     6,336 um2
+Utilization (estimate)              (6,336 + 1,310 + 54 taps) / 14,350     53.7%
+=================================== ====================================== ============
+
+The cell area of 1,310 um2 is the estimate of section 15.6, and the tap
+area is run 42's. The macros are placed as in the table below, in the
+partition's coordinates. The precise macros stand on the south core
+edge from y 1.10 to 85.10 um, and the coarse macros from y 89.09 to
+131.09 um, as in run 42's layout.
+
+=========== =========== ================= ===================
+Macro       Orientation x (um)            Pins face
+=========== =========== ================= ===================
+precise[0]  MY          1.08 to 34.33     East, at x 34.33
+precise[1]  R0          78.10 to 111.35   West, at x 78.10
+coarse[0]   MY          1.08 to 10.01     East, at x 10.01
+coarse[1]   R0          102.42 to 111.35  West, at x 102.42
+=========== =========== ================= ===================
+
+The two 256x256 macros stand at the outer core edges, so both pin edges
+face one way-logic column between them, from x 34.33 to 78.10 um. The
+column holds the read data registers, the line and region tag compares
+over all eight ways and the write data of the set. In the recovered part
+the same logic stood in two columns of 21.69 um (x 17.80 to 39.49 and
+72.93 to 94.63 um in run 42), each faced by two 256x128 macros, and the
+compares over all ways, the victim choice and the merge joined across
+the 55 um between the columns' centres.
+
+Along each macro's edge the read data enter the column at its south end
+(y 1.15 to 37.90 um), the write data leave in the middle (y 40.85 to
+77.59 um), and the address, enables and clock sit at the north end
+(y 80.54 to 84.84 um), nearest to the access scheduler in the north band.
+The column takes 1,024 data pins over 43.77 um, the same number per um of
+width as each recovered column (512 over 21.69 um). On each macro edge
+they stand twice as dense as before, one on every third ``M4`` track, so
+pin access at the two edges is the first thing to check in the router's
+report of the first layout.
+
+The coarse macros stand as before, above the outer precise macros at the
+west and east core edges with their pins facing inward, on the 4.0 um
+band that holds no rows. Rows stop 1.08 um short of every macro. Port
+registers, the access scheduler, the merge and the result logic fill the
+north band between the coarse macros.
+
+The 137 pins stay where run 42's partition had them, on ``M5`` along the
+north edge from x 66.59 to 99.23 um, with ``clk`` at 92.12 um. The
+cluster starts 11.5 um inside the column's east edge and runs east over
+macro 1 toward the east coarse macro. Its centre (82.9 um) lies 26.7 um
+east of the column's centre (56.2 um) and 47 um above the macros. In
+the recovered part it stood over the east column (centre 83.8 um), and
+the west column's far edge lay 65 um from its centre. That distance is
+49 um in the derivative.
+
+Each macro's clock gate joins the tree one level above the leaves, as in
+the recovered part (section 14.3).
+
+15.5 Grid over the macros
+-------------------------
+
+The grid script does not change. It draws the ``M1`` and ``M2`` rails,
+the ``M5`` and ``M6`` straps at 5.4 um pitch, and the macro grid, which
+joins each macro's ``M4`` supply stripes to the ``M5`` straps that cross
+it, with the 1.08 um halo. A 256x256 brings its supply on 109 ``VDD`` and
+110 ``VSS`` stripes at 0.768 um pitch across its 33.25 um, as a 256x128
+does across its 16.72 um. Run 42's straps stand at x 1.38 + 5.4n um
+(``VDD``) with ``VSS`` 0.192 um east of each, so seven strap pairs cross
+macro 0 and six cross macro 1, against three for each 256x128. A pair
+then carries 0.71 to 0.83 mW of a 5.0 mW macro, where each of a
+256x128's three pairs carried 0.83 mW of its 2.5 mW. The partition's
+macro power for IR analysis stays 11.6 mW, so its static drop is
+expected near run 42's 0.34%, against its 0.7% share (estimate).
+
+15.6 Expected power, area and repair
+------------------------------------
+
+The derivative's figures are derived from the recovered partition of
+run 42 (its sign-off and ``make breakdown-lp``), as follows.
+
+- Macros. In run 42 each macro drew 1.118 mW of clock energy at the
+  workload behind its gate and 0.129 mW of leakage, and the read data of
+  the four precise macros switched 0.068 mW and of the coarse ones
+  0.005 mW. Every macro sees the same edges, and the kit gives every
+  macro the same clock energy and leakage, whatever its width. The four
+  macros of the derivative then draw 4 x 1.247 + 0.073 = 5.06 mW against
+  run 42's 7.55 mW. The saving of two macros (2.49 mW) is the model's,
+  since a real 256x256 edge moves the bits of two 256x128 edges.
+- Memory test. Two 256-bit engines hold the compare trees of four
+  128-bit ones and two control parts fewer. In run 42 an engine's 28
+  registers took 10.2 um2 and 0.025 mW. A mapping of the engine alone at
+  128 and at 256 bits with Yosys and ABC gave 166 and 246 logic cells, so
+  the derivative saves about 170 logic cells (15 um2).
+- Wrappers and gates. Two wrappers and two engine ports fewer remove
+  about 40 multiplexer and gate cells on addresses and enables (about
+  4 um2), and two clock gates (``ICGx4``, 0.61 um2, 0.013 mW) with their
+  two tie cells.
+- Hold. Traced through run 42's final netlist, 328 of the partition's
+  404 hold cells drive macro pins: 275 write data, 32 precise addresses
+  (8 for each macro), 2 write enables and 19 the coarse macros. The
+  write data keep their 512 pins and the precise addresses fall to 16
+  pins, so about 17 fewer are expected.
+- Other buffers. The ports and the compare logic do not change, so the
+  setup and port buffers are expected as in run 42. The tree loses 58 of
+  its 1,610 sinks, one or two leaf buffers.
+
+The expected figures are set against run 42's in the table below.
+
+========================================= ================ ================
+Figure                                    Run 42           Derivative
+========================================= ================ ================
+Macros, Liberty power at the workload     7.55 mW          5.06 mW
+Standard cells, power at the workload     2.64 mW          2.58 mW
+Macros, power for IR analysis             11.6 mW          11.6 mW
+Partition, sign-off power                 21.79 mW         19.24 mW
+Top with partitions, sign-off power       108.86 mW        98.6 mW
+Standard cells, partition                 9,656            about 9,370
+Standard-cell area, partition             1,351 um2        about 1,310 um2
+Hold cells, partition                     404              about 390
+Setup, port and clock buffers             328, 136, 86     about the same
+Leakage at SS, standard cells, partition  16.0 uW          about 15.5 uW
+Macro leakage, partition                  773 uW           516 uW
+Idle standard-cell power, share of load   1.112 mW, 6.7%   1.112 mW, 6.9%
+========================================= ================ ================
+
+Every figure in the derivative's column is an estimate. The top's own
+share of its sign-off power was 21.68 mW in run 42 (its macros' 14.21 mW
+and 1.8 mW for IR analysis, and 5.67 mW of standard cells), and
+sign-off adds each partition's power, so the top with partitions draws
+21.68 + 4 x 19.24 = 98.6 mW. The top's standard-cell leakage stays
+158 uW at SS. The idle check stops the partitions at their root gates,
+so the idle power stays the top's 1.112 mW, while the check's full load
+(16.50 mW in run 42) falls by the partitions' 0.26 mW. The partition's
+leakage falls by the 56 registers (0.2 uW) and about 210 logic cells
+(0.25 uW) that leave.
+
+15.7 Clock insertion at the boundary
+------------------------------------
+
+The top is not rebuilt, so its boundary registers keep run 42's clock
+arrivals, and the derivative's partition must put its own boundary
+registers where the recovered partition had them. Run 42's netlists and
+extraction were timed again flat with the functional constraints, on
+the boundary check's register pairs (section 12), and the arrival at
+each partition's clock pin was reported as well. An arrival is the mean
+of the early and the late one with the 5% derates, as the check counts
+it. The figures are given in the table below.
+
+================================================== ======================= =======================
+Item                                               Slow                    Fast
+================================================== ======================= =======================
+Arrival at the four partition clock pins           168.4 to 170.6 ps       88.4 to 94.7 ps
+Partition boundary registers, after the clock pin  178.1 to 194.1 ps       105.5 to 118.6 ps
+Mean of those registers                            186.4 ps                109.4 ps
+Top boundary registers, after the clock port       342.9 to 385.1 ps       183.5 to 221.9 ps
+Largest skew across the boundary                   30.8 ps                 22.4 ps
+Window for every partition boundary register       174.5 to 214.4 ps       87.2 to 135.1 ps
+Common shift that keeps run 42's pairs in 40 ps    -9.2 to +22.4 ps        -21.0 to +17.6 ps
+================================================== ======================= =======================
+
+The window is counted from the clock pin. For each bank it runs from the
+latest top boundary register less 40 ps to the earliest plus 40 ps, less
+the arrival at that bank's clock pin, and the table keeps what the four
+banks share. A partition register inside it is within 40 ps of every top
+register that it can meet, whatever the pairing. The shift row keeps run
+42's pairs and spread instead and moves all the partition's boundary
+registers together. The lower edge at the slow corner is set by bank
+2's result register ``u_result.g_bank[2].bits_q[46]`` at 385.1 ps, so
+the earliest boundary register has only 3.6 ps to spare there, while
+later arrivals have 20 ps.
+
+The budget is therefore every boundary register of the derivative's
+partition from 175 to 214 ps after its clock pin at the slow corner and
+from 88 to 135 ps at the fast corner, aimed at run 42's means of 186 ps
+and 109 ps. The tree must not reach the boundary registers sooner than
+the recovered partition's did. The clock script and its settings are the
+recovered part's, and the sinks change by 58 of 1,610, so the insertion
+is expected near run 42's (estimate). The boundary check measures the
+skew on the flat derivative against 40 ps at both corners.
+
+The partition's own sign-off reports the mean arrival at its port
+registers from its clock port, 205.3 ps at SS and 111.8 ps at FF in run
+42. That is 18.9 ps and 2.4 ps above the flat means of the same layout,
+so the derivative's own figure is compared with run 42's and not with
+the window. Run 42's slow view gives 146.9 to 203.3 ps from the clock
+pin to the earliest and the latest register at zero input slew, and
+clock-to-output arcs of 310.8 to 431.6 ps (162.0 to 223.0 ps fast),
+which carry the insertion into the top's timing. Its clock pin loads the
+top's last clock buffer (a ``BUFx12f``) with 10.87 fF at SS and 11.30 fF
+at FF. That buffer is not resized, so the derivative's clock pin should
+stay near that load.
