@@ -100,7 +100,7 @@ ci: ci-bank-place ci-early ci-function tests ci-early-parts
 # run side by side
 .PHONY: ci-early-parts
 ci-early-parts:
-	$(MAKE) -j3 --output-sync=recurse ci-early-1g ci-early-lp ci-early-wide
+	$(MAKE) -j4 --output-sync=recurse ci-early-1g ci-early-lp ci-early-wide ci-function-wide
 
 # The 1 GHz grade's levels, placed and synthesized in its own folder
 .PHONY: ci-early-1g
@@ -267,7 +267,7 @@ breakdown-lp:
 # The recovered part with two 256x256 precise macros in each partition:
 # a new partition in build/wide, signed off with the recovered part's
 # routed top (grade_wide/grade.mk)
-.PHONY: signoff-wide handoff-wide abstract-wide ci-early-wide breakdown-wide pin-table-wide
+.PHONY: signoff-wide handoff-wide abstract-wide ci-early-wide ci-function-wide breakdown-wide pin-table-wide
 
 signoff-wide:
 	$(MAKE) GRADE=wide signoff-grade
@@ -283,6 +283,14 @@ abstract-wide: $(TOP_VIEWS_DIR)/iapetus_sf.lef
 
 ci-early-wide:
 	$(MAKE) GRADE=wide ci-early
+
+# The derivative's RTL: the partition with its mutants and coverage, and
+# the top's bench with the derivative's partitions
+ci-function-wide:
+	$(MAKE) GRADE=wide eco-sources
+	$(SIGNOFF) run -j $(TOOL_THREADS) signoff/sf_bank_wide.toml --only $(CI_FUNCTION) --out build/wide/signoff/ci_sf_bank_wide
+	$(SIGNOFF) run -j $(TOOL_THREADS) signoff/iapetus_sf_wide.toml --only lock,design,bench --out build/wide/signoff/ci_iapetus_sf_wide
+	$(MAKE) GRADE=wide tests
 
 breakdown-wide:
 	$(MAKE) GRADE=wide breakdown

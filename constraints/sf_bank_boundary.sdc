@@ -19,7 +19,7 @@ set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late  1.05 -cell_delay -net_delay
 
 # The kit gives the SRAMs a typical view only, so they get twice the margin.
-set typical_only [get_lib_cells {*/fakeram_256x128 */fakeram7_256x34}]
+set typical_only [get_lib_cells {*/fakeram*}]
 set_timing_derate -early 0.90 -cell_delay $typical_only
 set_timing_derate -late  1.10 -cell_delay $typical_only
 
