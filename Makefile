@@ -56,6 +56,7 @@ include flow/flow.mk
 include eco/eco.mk
 include scripts/own/own.mk
 include tests/tests.mk
+include tests/gated.mk
 include flow/handoff.mk
 
 # ----------------------------------------------------------------------
@@ -291,6 +292,9 @@ ci-function-wide:
 	$(SIGNOFF) run -j $(TOOL_THREADS) signoff/sf_bank_wide.toml --only $(CI_FUNCTION) --out build/wide/signoff/ci_sf_bank_wide
 	$(SIGNOFF) run -j $(TOOL_THREADS) signoff/iapetus_sf_wide.toml --only lock,design,bench --out build/wide/signoff/ci_iapetus_sf_wide
 	$(MAKE) GRADE=wide tests
+	$(MAKE) GRADE=lp eco-sources
+	$(MAKE) GRADE=lp gated-macro-check
+	$(MAKE) GRADE=wide gated-macro-check
 
 breakdown-wide:
 	$(MAKE) GRADE=wide breakdown

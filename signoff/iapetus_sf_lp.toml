@@ -57,13 +57,15 @@ name  = "fakeregfile_64x64"
 model = ["build/lp/eco/src/rtl/models/fakeregfile_64x64.v"]
 
 # The partition's memories, inside its own GDS
+# Their models spoil the read data one cycle after each access, which the
+# macro clock gates would otherwise hide.
 [[macro]]
 name  = "fakeram_256x128"
-model = ["build/lp/eco/src/rtl/models/fakeram_256x128.v"]
+model = ["tests/models/fakeram_256x128_gated.v"]
 
 [[macro]]
 name  = "fakeram7_256x34"
-model = ["build/lp/eco/src/rtl/models/fakeram7_256x34.v"]
+model = ["tests/models/fakeram7_256x34_gated.v"]
 
 [[macro]]
 name  = "sf_bank"

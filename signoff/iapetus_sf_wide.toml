@@ -57,13 +57,15 @@ name  = "fakeregfile_64x64"
 model = ["build/wide/eco/src/rtl/models/fakeregfile_64x64.v"]
 
 # The partition's memories, inside its own GDS
+# Their models spoil the read data one cycle after each access, which the
+# macro clock gates would otherwise hide.
 [[macro]]
 name  = "fakeram7_256x256"
-model = ["build/wide/eco/src/rtl/models/fakeram7_256x256.v"]
+model = ["tests/models/fakeram7_256x256_gated.v"]
 
 [[macro]]
 name  = "fakeram7_256x34"
-model = ["build/wide/eco/src/rtl/models/fakeram7_256x34.v"]
+model = ["tests/models/fakeram7_256x34_gated.v"]
 
 [[macro]]
 name  = "sf_bank"

@@ -51,11 +51,15 @@ load_ff   = 2.0
 # Macros and inserted test logic
 # ----------------------------------------------------------------------
 
+# Their models spoil the read data one cycle after each access, which the
+# macro clock gates would otherwise hide.
 [[macro]]
-name = "fakeram_256x128"
+name  = "fakeram_256x128"
+model = ["tests/models/fakeram_256x128_gated.v"]
 
 [[macro]]
-name = "fakeram7_256x34"
+name  = "fakeram7_256x34"
+model = ["tests/models/fakeram7_256x34_gated.v"]
 
 [[inserted]]
 hold   = { scan_en = 0 }
