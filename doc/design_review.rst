@@ -15,11 +15,14 @@ architecture (DR-13 to DR-18). The first full sign-off of both levels and
 a review of its tests and records gave DR-19 to DR-27. The open items of
 release 1.0 and the work of release 1.1 gave DR-28 to DR-35, the
 1 GHz speed grade of release 1.2 gave DR-36 to DR-39, and the macro clock
-gates of release 1.3's recovered part gave DR-40 to DR-42. Each fault found is listed in the table
-below with its severity, its fix and the test or run that covers it. Runs
-named ``test=...`` are runs of the top-level testbench, as the sign-off
-bench stage (``signoff run --only bench``) makes them. A fault is closed
-when its covering run exists and passes, and open otherwise. Where a row
+gates of release 1.3's recovered part gave DR-40 to DR-42. The review of
+the 256x256 derivative's plan and RTL patch gave DR-43 to DR-47. Each
+fault found is listed in the table below with its severity, its fix and
+the test or run that covers it. Runs named ``test=...`` are runs of the
+top-level testbench, as the sign-off bench stage
+(``signoff run --only bench``) makes them. A fault is closed when its
+covering run exists and passes, documented when its fix is a statement
+in the documents that no run covers, and open otherwise. Where a row
 names the protocol models, their results are given in the Protocol Model
 Check section of the IAPETUS-SF Implementation Plan.
 
@@ -498,12 +501,23 @@ Check section of the IAPETUS-SF Implementation Plan.
        power-up, so its read data keep the last word. Before, the model
        made them unknown on the next edge, which exposed logic that reads
        them one edge late (a B2 register loading at s+4 instead of s+3
-       for a lone start at s). Such a fault now passes every run.
+       for a lone start at s). Such a fault then passed the lone starts
+       of every run (latency, random and seven others), and only runs
+       with a write two edges earlier (workload, hazards, pwr_lost)
+       still failed it.
      - low (recovered part)
-     - No fix in the design. The release 1.1 part keeps the check, and
-       the weakness is listed in the README.
-     - None in the recovered part
-     - open
+     - No fix in the design. The sign-off draws of the recovered part
+       and of the 256x256 derivative take testbench models of the macros
+       (``tests/models``) that measure the clock period from their own
+       edges and spoil the read data a quarter period after the first
+       ungated edge that follows an access (unknown in the four-state
+       simulator, inverted in the two-state one), as the wrappers'
+       contract of one valid cycle allows.
+     - ``make gated-macro-check`` for each part: a copy whose B3 decision
+       takes the precise read data from the macros one edge late fails
+       ``test=latency`` in both simulators, and the sources as given pass
+       it. The sign-off benches of both parts pass with these models.
+     - closed
    * - DR-42
      - Hold at the macro pins depends on where the gate joins the tree.
        On the input net of a leaf buffer (run 35) the gate's 50 ps into
@@ -514,4 +528,91 @@ Check section of the IAPETUS-SF Implementation Plan.
      - The gate joins the tree one level above the leaves
        (``sram_clock_levels_up``, plan section 14.3).
      - Run 36: 3 pins under 0 ps before the last repair
+     - closed
+   * - DR-43
+     - The derivative's window (plan section 15.7) bounds skew only. At
+       the fast corner it lets a partition boundary register clock 87.2 ps
+       after the clock pin, 18.3 ps before run 42's earliest (105.5 ps),
+       and its shift row allows -21.0 ps. Outputs have a 0 ps minimum
+       delay, so the partition pads nothing, and its clock-to-output arcs
+       (162.0 ps at FF in run 42) get 18 to 21 ps shorter. A top result
+       register (``u_result.g_bank[k].bits_q``) that run 42's repair left
+       at about 5 ps of hold would end near -13 ps, on a top that cannot
+       be repaired.
+       At the slow corner the upper edge (214.4 ps) lies 20.3 ps after run
+       42's latest register (194.1 ps), against top setup paths left at
+       about 30 ps in the router. The plan also forbade an earlier tree
+       than run 42's while the window's lower edges are earlier.
+     - medium (derivative)
+     - The partition is laid out with the recovered part's clock tree
+       settings. Its views are checked by the top's sign-off with them
+       (``iapetus_sf_wide``, every mode and corner, hold at the fast
+       corner on the ``u_result`` boundary registers) and by the own flat
+       timing and boundary checks. Plan section 15.7 states that the
+       window bounds skew only and that the top's boundary slack decides.
+     - The derivative's top sign-off (``iapetus_sf_wide``) and flat
+       timing
+     - open
+   * - DR-44
+     - At the slow corner the window's lower edge (174.5 ps) is 3.6 ps
+       below run 42's earliest boundary register (178.1 ps). The
+       partition's own report reads 18.9 ps (SS) and 2.4 ps (FF) above
+       the flat means of the same layout, so the partition flow cannot
+       check that margin. The 1,024 precise registers of B2 and B3 now
+       stand in one column instead of two, so the tree is rebuilt, and one
+       that comes out 2% faster leaves the window. This is found only by
+       the flat check after the partition is signed off, and the plan
+       named no lever.
+     - medium (derivative, rework of the partition)
+     - Plan section 15.7 takes the own boundary check on the flat
+       derivative at both corners, run at every layout of the partition,
+       as the measure. The lever is the partition tree's settings (where
+       the macro gates join the tree with ``sram_clock_levels_up``, and
+       the root buffer). No delay buffer is added inside the partition
+       unless the check misses.
+     - The own boundary check of the derivative
+     - open
+   * - DR-45
+     - At 10 precise ways the way field is 640 bits against 512-bit
+       precise read and write data, and the bank has no guard. Yosys
+       (``read_slang``) stops on the select
+       ``precise_read[WAY_BITS-1:0]``, while Icarus Verilog elaborates it
+       without a message, and
+       16,027 of 20,000 accesses then returned unknowns with no merge or
+       eviction. The plan said only that the parameter stays 8. The
+       recovered part behaves the same.
+     - low (derivative)
+     - No change of the RTL. The parameter stays 8 and accepts 6 to 8
+       ways, as in the recovered part. Plan section 15.2 states the range
+       and that 9 or 10 ways of 64 bits do not fit two 256-bit words.
+     - None (the testbench runs 8 ways)
+     - documented
+   * - DR-46
+     - At 6 ways bits 384 to 511 (bits 128 to 255 of precise macro 1) hold
+       no way but are tested. A stuck-at-1 cell at macro 1, word 3, bit
+       130 gives ``bist_fail`` 001100, exactly as a stuck cell in live way
+       4 does.
+     - low (derivative)
+     - No change of the RTL, since a failing cell is still a failing
+       macro. The Interface Specification (Memory Test) states that with
+       fewer than eight ways a fault in the unused upper bits of precise
+       macro 1 sets bits 2 and 3 like a fault in ways 4 to 7.
+     - None at 6 ways (the stuck-cell testbench runs 8 ways)
+     - documented
+   * - DR-47
+     - A stuck cell in precise macro 1 of bank 2 sets ``bist_fail``
+       001100 and ``BIST_FAIL`` 0x0006_0000. The port and register tables
+       of the Interface Specification (one bit for each failing macro)
+       read this as two failed macros, and its Memory Test section as one.
+       ``BIST_CTRL.BANKS`` named 24 bank macros, where the derivative has
+       16, and ``ID`` reads 0x5346_0100 in every part, so no register
+       tells software which reading applies.
+     - low (derivative)
+     - The Interface Specification (sections 1.2 and 4.2) gives the bits
+       by ways, and says that a failing 256x256 sets two bits and that
+       ``BANKS`` covers 24 bank macros, or 16 in the derivative. Its Memory
+       Test section states that ``ID`` is the same in every part, so
+       software learns the part from the chip's own records.
+     - ``make GRADE=wide test-bist-fault-wide`` (142 of 142 stuck cells
+       found, ``BIST_FAIL`` 0x0006_0000 for precise macro 1 of bank 2)
      - closed

@@ -103,7 +103,7 @@ res_evict_groups   out   8      Group bits of the evicted coarse entry
 init_busy          out   1      The bank is clearing its sets
 bist_start         in    1      Start the memory test, one-cycle pulse
 bist_busy          out   1      Memory test running
-bist_fail          out   6      Failing macro, 0 to 3 precise, 4 and 5 coarse
+bist_fail          out   6      Failing macros by ways, bits as in section 6
 scan_en            in    1      Scan shift enable
 scan_in            in    2      Scan chain inputs
 scan_out           out   2      Scan chain outputs
@@ -454,19 +454,21 @@ ERR_INFO      [2:0]   OPCODE         0     Opcode of the first dropped message
 ERR_INFO      [7:3]   AGENT          0     Agent field of that message
 ERR_INFO      [9:8]   CAUSE          0     1 link down, 2 no entry, 3 unexpected response
 BIST_CTRL     [0]     TOP            none  Test the three top macros
-BIST_CTRL     [1]     BANKS          none  Test the 24 bank macros
+BIST_CTRL     [1]     BANKS          none  Test every bank macro (24, or 16 in the 256x256 derivative)
 BIST_STATUS   [0]     BUSY           0     Test running
 BIST_STATUS   [1]     DONE           0     A test has finished since reset
 BIST_STATUS   [2]     FAIL           0     The last test found a fault
-BIST_FAIL     [26:0]  MACRO          0     One bit for each failing macro
+BIST_FAIL     [26:0]  MACRO          0     Failing macros, bits as given below
 ============= ======= ============== ===== ==================================
 
 ``ERR_INFO`` holds the first dropped message after ``ERR_STATUS.PROTOCOL``
 was last cleared. The counters count from zero after reset and wrap. The
 bits of ``BIST_FAIL`` are 0 and 1 for the attribute macros, 2 for the snoop
-queue, and ``3 + 6k + m`` for macro ``m`` of bank ``k`` (``m`` 0 to 3 the
-precise macros, 4 and 5 the coarse macros). In the 256x256 derivative
-each bit keeps its ways, as section 6 gives.
+queue, and ``3 + 6k + m`` for bit ``m`` of the ``bist_fail`` output of bank
+``k``. Bits 0 to 3 of a bank report the precise macros by ways and bits 4
+and 5 the coarse macros, as section 6 gives. A failing 256x128 sets the one
+bit of its two ways, and a failing 256x256 of the derivative sets the two
+bits of its four ways.
 
 ``LOOKUPS`` counts the bank accesses that a bank performs: an access counts
 when the bank registers it at its input (stage B0), on the edge after the
@@ -636,7 +638,13 @@ table below for bank ``k``.
 ============= ============= ============================= ============================
 
 In the derivative bits 1 and 3 of a bank always equal bits 0 and 2, so a
-fault in a precise macro sets both of its bits.
+fault in a precise macro sets both of its bits. With fewer than eight ways
+a fault in the unused upper bits of precise macro 1 sets bits 2 and 3, as
+a fault in ways 4 to 7 does.
+
+``ID`` reads 0x5346_0100 in every part, the derivative included, so no
+register tells software which column of the table applies. Software must
+learn the part from the chip's own records.
 
 7 Resets
 ========

@@ -1221,9 +1221,10 @@ and 0.8 mW for each 256x34. A partition's four macros therefore draw
 Way w sits in precise macro w/4. Macro 0 holds ways 0 to 3 and macro 1
 ways 4 to 7, and each way keeps its 64-bit place in the 512-bit set.
 Every lookup reads both precise macros and both coarse macros at B1 and
-writes them at B4. The precise-ways parameter stays 8. With fewer ways
-the top of macro 1's word is left unused, as the top of the last word is
-in the recovered part.
+writes them at B4. The precise-ways parameter stays 8. It accepts 6 to 8
+ways, as in the recovered part, because 9 or 10 ways of 64 bits do not fit
+in two 256-bit words. With fewer ways the top of macro 1's word is left
+unused, as the top of the last word is in the recovered part.
 
 Each 256x256 has its own clock gate, enabled by its chip enable, and its
 wrapper holds its BIST multiplexer. The memory test has four March C-
@@ -1479,11 +1480,16 @@ later arrivals have 20 ps.
 The budget is therefore every boundary register of the derivative's
 partition from 175 to 214 ps after its clock pin at the slow corner and
 from 88 to 135 ps at the fast corner, aimed at run 42's means of 186 ps
-and 109 ps. The tree must not reach the boundary registers sooner than
-the recovered partition's did. The clock script and its settings are the
-recovered part's, and the sinks change by 58 of 1,610, so the insertion
-is expected near run 42's (estimate). The boundary check measures the
-skew on the flat derivative against 40 ps at both corners.
+and 109 ps. The window bounds the skew only, not the slack of the paths
+that cross the boundary. At the fast corner a register at its lower edge
+clocks 18.3 ps before run 42's earliest, and the partition's outputs have
+a 0 ps minimum delay, so the top's result registers, whose hold repair
+aimed at 5 ps (section 14.4), lose that much against run 42's arcs. The
+top cannot be repaired, so its boundary slack decides. The derivative's
+partition is accepted when the top's sign-off with its views
+(``iapetus_sf_wide``) passes in every mode and at both corners, hold at
+the fast corner on the ``u_result`` boundary registers included, and
+when flat timing and the boundary check pass on the flat derivative.
 
 The partition's own sign-off reports the mean arrival at its port
 registers from its clock port, 205.3 ps at SS and 111.8 ps at FF in run
@@ -1496,3 +1502,15 @@ which carry the insertion into the top's timing. Its clock pin loads the
 top's last clock buffer (a ``BUFx12f``) with 10.87 fF at SS and 11.30 fF
 at FF. That buffer is not resized, so the derivative's clock pin should
 stay near that load.
+
+The partition is laid out with the recovered part's clock script and
+settings. Its sinks change by 58 of 1,610, but the 1,024 precise data
+registers of B2 and B3 now stand in one column instead of two, so the
+tree is built afresh, and its insertion is expected near run 42's
+(estimate). The partition's own report cannot resolve the 3.6 ps at the
+slow corner's lower edge, so the measure is the boundary check on the
+flat derivative, at both corners and at every layout of the partition.
+If it misses, the partition tree's settings are changed first: where the
+macro gates join the tree (``sram_clock_levels_up``) and the root buffer
+(``clock_root_buffer``). A delay buffer is added inside the partition
+only if the check still misses.
