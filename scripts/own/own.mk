@@ -238,16 +238,20 @@ own-slvt:
 # ----------------------------------------------------------------------
 
 # Full load is the testbench's workload on the final netlists, idle the
-# idle bench. The activity of every net is put on the cell pins.
+# idle bench, both at the part's clk period. The activity of every net is
+# put on the cell pins.
+OWN_PERIOD_NS = $(shell awk 'BEGIN { printf "%.3f", $(word 2,$(LIBERTY_CLOCKS_iapetus_sf)) / 1000 }')
+
 $(OWN_DIR)/power/load.saif: $(OWN_DIR)/sim/iapetus_sf_final.v $(OWN_DIR)/sim/sf_bank_final.v $(OWN_MODELS) $(OWN_TB_FILES)
 	@mkdir -p $(@D)
-	@$(call simulate_activity,$(OWN_TB_FILES) $(wordlist 1,2,$^) $(OWN_MODELS) +test=workload,iapetus_sf_tb,tb,iapetus_sf_tb.dut,$(OWN_LOAD_FROM_PS),$@,$(@D)/load.log) \
+	@$(call simulate_activity,$(OWN_TB_FILES) $(wordlist 1,2,$^) $(OWN_MODELS) +test=workload +period_ns=$(OWN_PERIOD_NS),iapetus_sf_tb,tb,iapetus_sf_tb.dut,$(OWN_LOAD_FROM_PS),$@,$(@D)/load.log) \
 	  || { tail -n 3 $(@D)/load.log; echo "cannot run: the workload failed on the final netlists"; echo FAIL; exit 1; }
 	@grep -q '^BENCH PASS' $(@D)/load.log || { tail -n 3 $(@D)/load.log; echo "cannot run: the workload failed on the final netlists"; echo FAIL; exit 1; }
 
 $(OWN_DIR)/power/idle.saif: $(OWN_DIR)/sim/iapetus_sf_final.v $(OWN_DIR)/sim/sf_bank_final.v $(OWN_MODELS) tests/own/own_idle_tb.sv
 	@mkdir -p $(@D)
-	@$(call simulate_activity,$(OWN_TOP_BENCH) tests/own/own_idle_tb.sv $(wordlist 1,2,$^) $(OWN_MODELS) +idle_from_ns=$$(($(OWN_IDLE_FROM_PS) / 1000)),own_idle_tb,tests/own,own_idle_tb.dut,$(OWN_IDLE_FROM_PS),$@,$(@D)/idle.log); \
+	@$(call simulate_activity,$(OWN_TOP_BENCH) tests/own/own_idle_tb.sv $(wordlist 1,2,$^) $(OWN_MODELS) +idle_from_ns=$$(($(OWN_IDLE_FROM_PS) / 1000)) \
+	    +period_ns=$(OWN_PERIOD_NS),own_idle_tb,tests/own,own_idle_tb.dut,$(OWN_IDLE_FROM_PS),$@,$(@D)/idle.log); \
 	  $(call own_judge,$(@D)/idle.log)
 
 $(OWN_DIR)/power/%_pins.saif: $(OWN_DIR)/power/%.saif $(OWN_DIR)/sta/iapetus_sf.v $(OWN_DIR)/sta/sf_bank.v scripts/own/saif_pins.tcl
@@ -256,6 +260,16 @@ $(OWN_DIR)/power/%_pins.saif: $(OWN_DIR)/power/%.saif $(OWN_DIR)/sta/iapetus_sf.
 own-power: $(OWN_DIR)/power/load_pins.saif $(OWN_DIR)/power/idle_pins.saif $(OWN_LEVEL_FILES)
 	@$(call own_layout,scripts/own/idle_power.tcl,power/power,$(OWN_LEVELS) OWN_SDC=$(call own_sdc,func) OWN_LIMIT_PCT=$(OWN_IDLE_PCT) \
 	    OWN_LOAD_SAIF=$< OWN_LOAD_SCOPE=iapetus_sf_tb/dut OWN_IDLE_SAIF=$(word 2,$^) OWN_IDLE_SCOPE=own_idle_tb/dut)
+
+# Bad inputs: the idle run with one switching pin of a top cell unknown
+# for 1 ps, and the SDC of the other clk period
+$(OWN_DIR)/cases/power_hidden.saif: $(OWN_DIR)/power/idle_pins.saif
+	@mkdir -p $(@D)
+	@awk '/^\(INSTANCE / { cell = ($$2 !~ /^(own_idle_tb|dut|u_bank[0-9]+)$$/) } \
+	      cell && !done && /\(TX 0\) \(TC [1-9]/ { sub(/\(TX 0\)/, "(TX 1)"); done = 1 } \
+	      { print } END { exit !done }' $< > $@
+
+OWN_OTHER_SDC = $(filter-out $(call own_sdc,func),constraints/iapetus_sf_func.sdc constraints/iapetus_sf_func_1g.sdc)
 
 # ----------------------------------------------------------------------
 # 6. Partition shape, and clocks at the boundary
@@ -289,7 +303,8 @@ own-flat-func own-flat-banks_off own-flat-shift: own-flat-%: $(OWN_LEVEL_FILES)
 
 OWN_CASES := $(OWN_DIR)/cases
 
-own-cases: $(OWN_CELL_MODELS) $(OWN_LEVEL_FILES) $(OWN_DIR)/sim/own_bank_core.v
+own-cases: $(OWN_CELL_MODELS) $(OWN_LEVEL_FILES) $(OWN_DIR)/sim/own_bank_core.v $(OWN_DIR)/power/idle_pins.saif \
+           $(OWN_DIR)/cases/power_hidden.saif
 	@mkdir -p $(OWN_CASES)
 	@tclsh scripts/own/netlist_copy.tcl -rvt tests/cases/scan_inverted_link.v $(OWN_CASES)/scan_inverted_link.v
 	@$(call own_expect_fail,$(call simulate_gates,tests/own/own_scan_tb.sv $(OWN_CASES)/scan_inverted_link.v $(OWN_CELL_MODELS) \
@@ -304,6 +319,12 @@ own-cases: $(OWN_CELL_MODELS) $(OWN_LEVEL_FILES) $(OWN_DIR)/sim/own_bank_core.v
 	@$(call own_expect_fail,$(call own_layout,scripts/own/idle_power.tcl,cases/power,$(OWN_LEVELS) OWN_SDC=$(call own_sdc,func) \
 	    OWN_LIMIT_PCT=$(OWN_IDLE_PCT) OWN_LOAD_SAIF=tests/cases/power_unmatched.saif OWN_LOAD_SCOPE=own_idle_tb/dut \
 	    OWN_IDLE_SAIF=tests/cases/power_unmatched.saif OWN_IDLE_SCOPE=own_idle_tb/dut),$(OWN_CASES)/power_check.out,annotates only)
+	@$(call own_expect_fail,$(call own_layout,scripts/own/idle_power.tcl,cases/power_hidden,$(OWN_LEVELS) OWN_SDC=$(call own_sdc,func) \
+	    OWN_LIMIT_PCT=$(OWN_IDLE_PCT) OWN_LOAD_SAIF=$(OWN_DIR)/power/idle_pins.saif OWN_LOAD_SCOPE=own_idle_tb/dut \
+	    OWN_IDLE_SAIF=$(OWN_CASES)/power_hidden.saif OWN_IDLE_SCOPE=own_idle_tb/dut),$(OWN_CASES)/power_hidden_check.out,may hide switching)
+	@$(call own_expect_fail,$(call own_layout,scripts/own/idle_power.tcl,cases/power_period,$(OWN_LEVELS) OWN_SDC=$(OWN_OTHER_SDC) \
+	    OWN_LIMIT_PCT=$(OWN_IDLE_PCT) OWN_LOAD_SAIF=$(OWN_DIR)/power/idle_pins.saif OWN_LOAD_SCOPE=own_idle_tb/dut \
+	    OWN_IDLE_SAIF=$(OWN_DIR)/power/idle_pins.saif OWN_IDLE_SCOPE=own_idle_tb/dut),$(OWN_CASES)/power_period_check.out,clocks clk at)
 	@$(call own_expect_fail,$(call own_layout,scripts/own/partition_shape.tcl,cases/shape,OWN_LEVEL=sf_bank \
 	    OWN_DEF=tests/cases/shape_narrow.def OWN_LEFS='$(SYNTH_LEFS)' OWN_UTILIZATION=$(OWN_UTILIZATION) OWN_ASPECT=$(OWN_ASPECT)), \
 	    $(OWN_CASES)/shape_check.out,aspect 4.000 above)
