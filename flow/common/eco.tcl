@@ -31,10 +31,9 @@ if {$route_violations} {
 # Wires are extracted from the routes. The kit's rules hold one model,
 # so both corners read the same file.
 proc load_parasitics {name} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::build_dir/$name.spef
+  set spef [extract_routed $name]
   foreach corner [dict keys $::corners] {
-    read_spef -corner $corner $::build_dir/$name.spef
+    read_spef -corner $corner $spef
   }
 }
 

@@ -94,6 +94,11 @@ proc set_estimates {} {
   source $::platform/setRC.tcl
   set_wire_rc -clock -layer $::clock_wire_layer
   set_dont_use $::dont_use_cells
+
+  # A part may name a file of the router's own timer settings in tools/
+  if {[info exists ::timer_settings]} {
+    source $::timer_settings
+  }
 }
 
 proc load_netlist {netlist} {
@@ -114,6 +119,45 @@ proc load_stage {stage} {
 proc save_stage {stage} {
   write_db  $::build_dir/$stage.odb
   write_def $::build_dir/$stage.def
+}
+
+# Parasitics of a routed stage, written as SPEF. A part that gives the
+# kit's via resistance (extraction_cut_ohms, ohms per cut layer) has its
+# wires extracted by OpenROAD from the stage's DEF, as sign-off extracts
+# them. That extractor puts a long segment's coupling at its far end,
+# where the router's own spreads it along the wire, so a long net's wire
+# delay came out up to 1.6 times the router's on run 42's top.
+proc extract_routed {name} {
+  set spef $::build_dir/$name.spef
+  if {![info exists ::extraction_cut_ohms]} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $spef
+    return $spef
+  }
+
+  set def $::build_dir/$name.extract.def
+  write_def $def
+  set lefs [list $::platform/lef/asap7_tech_1x_201209.lef]
+  foreach flavour $::cell_flavours {
+    lappend lefs $::platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  }
+  foreach macro $::macro_masters {
+    lappend lefs $::platform/lef/$macro.lef
+  }
+  dict for {block views} $::hard_blocks {
+    lappend lefs $views/$block.lef
+  }
+  set ::env(EXTRACT_LEFS)  $lefs
+  set ::env(EXTRACT_DEF)   $def
+  set ::env(EXTRACT_CUTS)  $::extraction_cut_ohms
+  set ::env(EXTRACT_RULES) $::platform/rcx_patterns.rules
+  set ::env(EXTRACT_SPEF)  $spef
+  set log $::build_dir/$name.extract.log
+  if {[catch {exec openroad -no_splash -no_init -threads 1 -exit flow/common/extract.tcl > $log 2>@1}]} {
+    error "extract_routed: the extraction of $name failed, see $log"
+  }
+  file delete $def
+  return $spef
 }
 
 # A placed stage is refused with untimed paths, an open supply or an
