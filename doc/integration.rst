@@ -586,7 +586,7 @@ Mesh budgets, input and output              470 ps, 530 ps         400 ps, 451 p
 Crossing and reset bound                    1176 ps                1000 ps
 Workload power, top with partitions         139.5 mW               160.1 mW
 Partition power at its workload             29.4 mW                33.5 mW
-Idle standard-cell power, share of load     7.1%                   8.3%    
+Idle standard-cell power, share of load     7.1%                   7.1%    
 Static drop at the top, VSS                 1.56%                  1.57%
 Static drop at the top, VDD                 1.45%                  1.31%
 Static drop at the top, VDD_SF              1.39%                  1.43%

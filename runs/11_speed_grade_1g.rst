@@ -232,7 +232,8 @@ The top gave SIGNOFF PASS (30 passed, record 17 of 17) with setup
 +56.3 ps at SS, hold +8.9 ps, 160.1 mW at the workload and static drops
 of 1.57% (VSS), 1.31% (VDD) and 1.43% (VDD_SF). The own checks passed: flat timing +43.2 ps of setup and +7.4 ps of
 hold, boundary skew 29.0 ps (slow) and 28.0 ps (fast) against 40 ps, idle
-power 8.3% of full load, SLVT 0.5% in the partition and 11.5% at the top,
+power 8.3% of full load (7.1% with the check as corrected in run 43),
+SLVT 0.5% in the partition and 11.5% at the top,
 and the rail-off run with 28 of 28 I/O completions and no unknown.
 
 ::

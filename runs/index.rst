@@ -37,7 +37,10 @@ changes, and their area is the standard-cell area of the final DEF. Run
 runs 40 and 41 rebuilt byte for byte, and run 40's top run was stopped
 after its slack and electrical checks had failed. Run 42 is the release
 run of release 1.3, at one commit, whose 850 MHz and 1 GHz rows equal
-runs 20 and 33 and whose recovered rows equal runs 40 and 41.
+runs 20 and 33 and whose recovered rows equal runs 40 and 41. Run 43
+made no layout, and its rows give the router's re-time of run 42's
+recovered databases with sign-off's extraction and each gate input
+timed alone.
 
 ==== ============= ========================= =========== ======== ======= ======== ======== ===== ========
 Run  Level         Change                    Stage       WNS ps   TNS ps  Hold ps  Overflow DRC   Area um2
@@ -103,6 +106,8 @@ Run  Level         Change                    Stage       WNS ps   TNS ps  Hold p
 42   iapetus_sf_1g Release 1.3, 1 GHz        sign-off    +56      0       +9       0        0     4,565
 42   sf_bank_lp    Release 1.3, recovered    sign-off    +79      0       +16      0        0     1,351
 42   iapetus_sf_lp Release 1.3, recovered    sign-off    +16      0       +8       0        0     4,203
+43   sf_bank_lp    Re-time as sign-off       re-time     +78.5    0       +15.5
+43   iapetus_sf_lp Re-time as sign-off       re-time     +15.9    0       +8.0
 ==== ============= ========================= =========== ======== ======= ======== ======== ===== ========
 
 2 Records
@@ -125,6 +130,7 @@ Record                     Subject
 10_mutant_98_proof.rst     Run 21, proof of tracker mutant 98 from reset
 11_speed_grade_1g.rst      Runs 22 to 31, the 1 GHz speed grade and release 1.2
 12_recovery_lp.rst         Runs 34 to 42, the recovered 850 MHz part and release 1.3
+13_review_1_3.rst          Run 43, review of release 1.3 on run 42's layouts
 ========================== ==================================================
 
 3 Last Sign-off Runs
