@@ -33,7 +33,8 @@ $(BANK_RTL) $(MODEL_RTL) $(addprefix $(GRADE_SRC)/,$(wildcard rtl/top/*.v)): $(G
 MACROS := fakeram7_256x256 fakeram_256x128 fakeram7_256x34 fakeregfile_32x46 fakeregfile_64x64
 
 # Flow settings of the part over each level's own
-GRADE_BANK_SETTINGS := grade_lp/sf_bank.tcl grade_wide/sf_bank.tcl grade_wide/sf_bank_pins.tcl
+GRADE_BANK_SETTINGS := grade_lp/sf_bank.tcl grade_wide/sf_bank.tcl grade_wide/sf_bank_pins.tcl \
+                       constraints/sf_bank_func_wide.sdc tools/timer.tcl flow/common/extract.tcl
 
 # ----------------------------------------------------------------------
 # The recovered part's top
