@@ -84,6 +84,14 @@ module fakeram_256x128 (
     unknown = ((probe === 1'b0) || (probe === 1'b1)) ? 1'b1 : 1'bx;
   end
 
-  assign rd_out = (spoiled_edge == edges) ? read_word ^ {128{unknown}} : read_word;
+  // The workload run, whose activity gives sign-off's power, passes
+  // +macro_hold, so that the read data hold as the macro's own do.
+  reg hold_data;
+
+  initial begin
+    hold_data = $test$plusargs("macro_hold");
+  end
+
+  assign rd_out = (!hold_data && (spoiled_edge == edges)) ? read_word ^ {128{unknown}} : read_word;
 
 endmodule
