@@ -268,7 +268,7 @@ breakdown-lp:
 # The recovered part with two 256x256 precise macros in each partition:
 # a new partition in build/wide, signed off with the recovered part's
 # routed top (grade_wide/grade.mk)
-.PHONY: signoff-wide handoff-wide abstract-wide ci-early-wide ci-function-wide breakdown-wide pin-table-wide
+.PHONY: signoff-wide handoff-wide abstract-wide ci-early-wide ci-function-wide breakdown-wide pin-table-wide doc-images-wide
 
 signoff-wide:
 	$(MAKE) GRADE=wide signoff-grade
@@ -298,6 +298,12 @@ ci-function-wide:
 
 breakdown-wide:
 	$(MAKE) GRADE=wide breakdown
+
+# Small copy of the derivative's final partition for the documents
+doc-images-wide:
+	$(MAKE) GRADE=wide pictures-bank
+	mkdir -p doc/images
+	convert build/wide/sf_bank/5_final.png -resize 480x doc/images/sf_bank_wide_final.png
 
 # The derivative's partition pins are the recovered partition's, taken
 # from its floorplan

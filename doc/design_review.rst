@@ -550,9 +550,10 @@ Check section of the IAPETUS-SF Implementation Plan.
        corner on the ``u_result`` boundary registers) and by the own flat
        timing and boundary checks. Plan section 15.7 states that the
        window bounds skew only and that the top's boundary slack decides.
-     - The derivative's top sign-off (``iapetus_sf_wide``) and flat
-       timing
-     - open
+     - The derivative's top sign-off (``iapetus_sf_wide``, run 45): slack
+       54 of 54 items, setup +16.2 ps and hold +8.0 ps as in run 42; flat
+       timing +18.7 ps and +7.3 ps in the functional mode
+     - closed
    * - DR-44
      - At the slow corner the window's lower edge (174.5 ps) is 3.6 ps
        below run 42's earliest boundary register (178.1 ps). The
@@ -570,8 +571,10 @@ Check section of the IAPETUS-SF Implementation Plan.
        the macro gates join the tree with ``sram_clock_levels_up``, and
        the root buffer). No delay buffer is added inside the partition
        unless the check misses.
-     - The own boundary check of the derivative
-     - open
+     - The own boundary check of the derivative (run 45): 23.0 ps at the
+       slow corner and 19.1 ps at the fast corner, against run 42's 30.8
+       and 22.4 ps; run 44 gave 27.9 and 22.3 ps
+     - closed
    * - DR-45
      - At 10 precise ways the way field is 640 bits against 512-bit
        precise read and write data, and the bank has no guard. Yosys

@@ -68,8 +68,10 @@ $(BUILD_DIR)/synth/iapetus_sf_lp/iapetus_sf.v: lp-top
 
 $(WIDE_TOP_DIR)/5_final.def $(WIDE_TOP_DIR)/5_final.v $(WIDE_TOP_DIR)/4_eco.spef: $(WIDE_TOP_DIR)/5_final.odb
 
-# The partitions go in as instances of the derivative's GDS
-$(TOP_FINAL_GDS): $(WIDE_TOP_DIR)/5_final.odb $(BANK_GDS) scripts/stream_gds.py
+# The partitions go in as instances of the derivative's GDS. The flow's
+# variables are not yet set here, so the partition's views are named.
+$(TOP_FINAL_GDS): $(WIDE_TOP_DIR)/5_final.odb $(BUILD_DIR)/sf_bank/views/sf_bank.gds $(BUILD_DIR)/sf_bank/views/sf_bank.lef \
+                  scripts/stream_gds.py
 	$(call stream,$(WIDE_TOP_DIR)/5_final.def,iapetus_sf,$(BANK_LEF),$(BANK_GDS),$(WIDE_TOP_DIR)/stream.log)
 
 BREAKDOWN_BANK     := sf_bank_wide

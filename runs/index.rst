@@ -40,75 +40,82 @@ run of release 1.3, at one commit, whose 850 MHz and 1 GHz rows equal
 runs 20 and 33 and whose recovered rows equal runs 40 and 41. Run 43
 made no layout, and its rows give the router's re-time of run 42's
 recovered databases with sign-off's extraction and each gate input
-timed alone.
+timed alone. The eco rows of runs 44 and 45 give the router's report of
+the ECO stage's result, with the design area, and run 45's top row is
+the sign-off of run 42's top with run 45's partition views.
 
-==== ============= ========================= =========== ======== ======= ======== ======== ===== ========
-Run  Level         Change                    Stage       WNS ps   TNS ps  Hold ps  Overflow DRC   Area um2
-==== ============= ========================= =========== ======== ======= ======== ======== ===== ========
-1    sf_bank       First RTL, 30 um columns  route       +244     0       +13      0        0
-2    sf_bank       Columns 21.7 um           route       +125     0       +11      0        0     7,879
-3    sf_bank       As run 2                  sign-off    +205     0       +10      0        0     1,427
-4    iapetus_sf    First RTL on run 2        route       +53      0       +10      0        0     64,293
-5    iapetus_sf    Views changed under it    sign-off                              0        2,320
-6    iapetus_sf    Consistent rebuild        sign-off    +86      0       +10      0        0     4,381
-7    iapetus_sf    Strip grid, test nets     route       +36      0       +11      0        0     64,251
-8    sf_bank       Test nets after the tree  sign-off    +149     0       +12      0        0     1,420
-9    iapetus_sf    Reset register, bumps     route       +57      0       +10      0        0     64,232
-10   iapetus_sf    As run 9                  sign-off    +92      0       +8       0        0     4,250
-11   iapetus_sf    Partition reset from port gatesim                                                
-12   iapetus_sf    Before the clock changes  route       +43      0       +10      0        0
-13   iapetus_sf    Tree latency, boundary    route       +58      0       +11      0        0
-14   sf_bank       ECO stage                 eco         +136     0       +16      0        0
-15   sf_bank       Whole run, recorded       sign-off    +149     0       +16      0        0     1,434
-15   iapetus_sf    Whole run, recorded       sign-off    +52      0       +13      0        0     4,455
-16   sf_bank       Release, clean checkout   sign-off    +149     0       +16      0        0     1,434
-16   iapetus_sf    Release, clean checkout   sign-off    +52      0       +13      0        0     4,455
-17   iapetus_sf    1.0 commit, empty build   route
-18   iapetus_sf    Build order, make -j4     route       +19      0       +11      0        0
-19   iapetus_sf    Functional ECO and spares eco         +41      0       +13      0        0
-19   iapetus_sf    As the ECO stage          sign-off    +51      0       +13      0        0     4,500
-20   sf_bank       Release 1.1, clean        sign-off    +149     0       +16      0        0     1,434
-20   iapetus_sf    Release 1.1, clean        sign-off    +51      0       +13      0        0     4,500
-21   iapetus_sf    Tracker mutant 98 proof   proof
-22   sf_bank_1g    First layout at 1000 ps   eco         +56      0       +13      0        0
-23   iapetus_sf_1g On run 22's partition     route
-24   sf_bank_1g    Release 1.1's core        eco         +90      0       +12      0        0
-25   iapetus_sf_1g Bank gates at the root    eco         -10.5    -20     +10      0        0     64,579
-26   iapetus_sf_1g Bank gates at the pins    eco         +15      0       +12      0        0     64,680
-27   iapetus_sf_1g M7 over register files    eco         +17      0       +9       0        0     64,574
-28   sf_bank_1g    Whole run, recorded       sign-off    +98      0       +8       0        0     1,469
-28   iapetus_sf_1g Whole run, stopped at drc sign-off    +20      0       +10      0
-29   iapetus_sf_1g Three grids, power and ir sign-off
-30   iapetus_sf_1g M7 onto partitions 3.6 um eco         +8       0       +9       0        0     64,629
-31   iapetus_sf_1g Release 1.1's pins        eco         -41      -72     +8       0        0     64,562
-31   iapetus_sf_1g Gate latency model 105 ps eco         -50      -113    +10      0        0     64,541
-32   iapetus_sf_1g Enable from registers     eco         +45      0       +10      0        0     64,547
-33   sf_bank       Release 1.2, 850 MHz      sign-off    +149     0       +16      0        0     1,434
-33   iapetus_sf    Release 1.2, 850 MHz      sign-off    +51      0       +13      0        0     4,500
-33   sf_bank_1g    Release 1.2, 1 GHz        sign-off    +98      0       +8       0        0     1,469
-33   iapetus_sf_1g Release 1.2, 1 GHz        sign-off    +56      0       +9       0        0     4,565
-34   sf_bank       Release 1.1 rebuilt       breakdown                                                1,434
-34   iapetus_sf    Release 1.1 rebuilt       breakdown                                                4,500
-35   sf_bank_lp    Gates on the leaf inputs  eco         +67      0       -36      0        0
-36   sf_bank_lp    Gates a level up          eco         +70      0       -2       0        0     1,351
-37   iapetus_sf_lp First layout              eco         +66      0       -49      0        0     4,393
-38   sf_bank_lp    Setup repair where missed eco         +81      0       -1       0        0     1,358
-38   iapetus_sf_lp Chains by clock gate      eco         +73      0       -50      0        0     4,193
-39   iapetus_sf_lp Setup repair, few cells   eco         +50      0       -46      0        0     4,197
-40   iapetus_sf_lp RVT recovery at 10 ps     eco         +31      0       -36      0        0     4,204
-40   sf_bank_lp    Whole run, recorded       sign-off    +79      0       +16      0        0     1,351
-40   iapetus_sf_lp Whole run, stopped        sign-off    -12      -258
-41   iapetus_sf_lp RVT recovery at 30 ps     eco         +35      0       -35      0        0     4,203
-41   iapetus_sf_lp Whole run, recorded       sign-off    +16      0       +8       0        0     4,203
-42   sf_bank       Release 1.3, 850 MHz      sign-off    +149     0       +16      0        0     1,434
-42   iapetus_sf    Release 1.3, 850 MHz      sign-off    +51      0       +13      0        0     4,500
-42   sf_bank_1g    Release 1.3, 1 GHz        sign-off    +98      0       +8       0        0     1,469
-42   iapetus_sf_1g Release 1.3, 1 GHz        sign-off    +56      0       +9       0        0     4,565
-42   sf_bank_lp    Release 1.3, recovered    sign-off    +79      0       +16      0        0     1,351
-42   iapetus_sf_lp Release 1.3, recovered    sign-off    +16      0       +8       0        0     4,203
-43   sf_bank_lp    Re-time as sign-off       re-time     +78.5    0       +15.5
-43   iapetus_sf_lp Re-time as sign-off       re-time     +15.9    0       +8.0
-==== ============= ========================= =========== ======== ======= ======== ======== ===== ========
+==== =============== ========================= =========== ======== ======= ======== ======== ===== ========
+Run  Level           Change                    Stage       WNS ps   TNS ps  Hold ps  Overflow DRC   Area um2
+==== =============== ========================= =========== ======== ======= ======== ======== ===== ========
+1    sf_bank         First RTL, 30 um columns  route       +244     0       +13      0        0
+2    sf_bank         Columns 21.7 um           route       +125     0       +11      0        0     7,879
+3    sf_bank         As run 2                  sign-off    +205     0       +10      0        0     1,427
+4    iapetus_sf      First RTL on run 2        route       +53      0       +10      0        0     64,293
+5    iapetus_sf      Views changed under it    sign-off                              0        2,320
+6    iapetus_sf      Consistent rebuild        sign-off    +86      0       +10      0        0     4,381
+7    iapetus_sf      Strip grid, test nets     route       +36      0       +11      0        0     64,251
+8    sf_bank         Test nets after the tree  sign-off    +149     0       +12      0        0     1,420
+9    iapetus_sf      Reset register, bumps     route       +57      0       +10      0        0     64,232
+10   iapetus_sf      As run 9                  sign-off    +92      0       +8       0        0     4,250
+11   iapetus_sf      Partition reset from port gatesim                                                
+12   iapetus_sf      Before the clock changes  route       +43      0       +10      0        0
+13   iapetus_sf      Tree latency, boundary    route       +58      0       +11      0        0
+14   sf_bank         ECO stage                 eco         +136     0       +16      0        0
+15   sf_bank         Whole run, recorded       sign-off    +149     0       +16      0        0     1,434
+15   iapetus_sf      Whole run, recorded       sign-off    +52      0       +13      0        0     4,455
+16   sf_bank         Release, clean checkout   sign-off    +149     0       +16      0        0     1,434
+16   iapetus_sf      Release, clean checkout   sign-off    +52      0       +13      0        0     4,455
+17   iapetus_sf      1.0 commit, empty build   route
+18   iapetus_sf      Build order, make -j4     route       +19      0       +11      0        0
+19   iapetus_sf      Functional ECO and spares eco         +41      0       +13      0        0
+19   iapetus_sf      As the ECO stage          sign-off    +51      0       +13      0        0     4,500
+20   sf_bank         Release 1.1, clean        sign-off    +149     0       +16      0        0     1,434
+20   iapetus_sf      Release 1.1, clean        sign-off    +51      0       +13      0        0     4,500
+21   iapetus_sf      Tracker mutant 98 proof   proof
+22   sf_bank_1g      First layout at 1000 ps   eco         +56      0       +13      0        0
+23   iapetus_sf_1g   On run 22's partition     route
+24   sf_bank_1g      Release 1.1's core        eco         +90      0       +12      0        0
+25   iapetus_sf_1g   Bank gates at the root    eco         -10.5    -20     +10      0        0     64,579
+26   iapetus_sf_1g   Bank gates at the pins    eco         +15      0       +12      0        0     64,680
+27   iapetus_sf_1g   M7 over register files    eco         +17      0       +9       0        0     64,574
+28   sf_bank_1g      Whole run, recorded       sign-off    +98      0       +8       0        0     1,469
+28   iapetus_sf_1g   Whole run, stopped at drc sign-off    +20      0       +10      0
+29   iapetus_sf_1g   Three grids, power and ir sign-off
+30   iapetus_sf_1g   M7 onto partitions 3.6 um eco         +8       0       +9       0        0     64,629
+31   iapetus_sf_1g   Release 1.1's pins        eco         -41      -72     +8       0        0     64,562
+31   iapetus_sf_1g   Gate latency model 105 ps eco         -50      -113    +10      0        0     64,541
+32   iapetus_sf_1g   Enable from registers     eco         +45      0       +10      0        0     64,547
+33   sf_bank         Release 1.2, 850 MHz      sign-off    +149     0       +16      0        0     1,434
+33   iapetus_sf      Release 1.2, 850 MHz      sign-off    +51      0       +13      0        0     4,500
+33   sf_bank_1g      Release 1.2, 1 GHz        sign-off    +98      0       +8       0        0     1,469
+33   iapetus_sf_1g   Release 1.2, 1 GHz        sign-off    +56      0       +9       0        0     4,565
+34   sf_bank         Release 1.1 rebuilt       breakdown                                                1,434
+34   iapetus_sf      Release 1.1 rebuilt       breakdown                                                4,500
+35   sf_bank_lp      Gates on the leaf inputs  eco         +67      0       -36      0        0
+36   sf_bank_lp      Gates a level up          eco         +70      0       -2       0        0     1,351
+37   iapetus_sf_lp   First layout              eco         +66      0       -49      0        0     4,393
+38   sf_bank_lp      Setup repair where missed eco         +81      0       -1       0        0     1,358
+38   iapetus_sf_lp   Chains by clock gate      eco         +73      0       -50      0        0     4,193
+39   iapetus_sf_lp   Setup repair, few cells   eco         +50      0       -46      0        0     4,197
+40   iapetus_sf_lp   RVT recovery at 10 ps     eco         +31      0       -36      0        0     4,204
+40   sf_bank_lp      Whole run, recorded       sign-off    +79      0       +16      0        0     1,351
+40   iapetus_sf_lp   Whole run, stopped        sign-off    -12      -258
+41   iapetus_sf_lp   RVT recovery at 30 ps     eco         +35      0       -35      0        0     4,203
+41   iapetus_sf_lp   Whole run, recorded       sign-off    +16      0       +8       0        0     4,203
+42   sf_bank         Release 1.3, 850 MHz      sign-off    +149     0       +16      0        0     1,434
+42   iapetus_sf      Release 1.3, 850 MHz      sign-off    +51      0       +13      0        0     4,500
+42   sf_bank_1g      Release 1.3, 1 GHz        sign-off    +98      0       +8       0        0     1,469
+42   iapetus_sf_1g   Release 1.3, 1 GHz        sign-off    +56      0       +9       0        0     4,565
+42   sf_bank_lp      Release 1.3, recovered    sign-off    +79      0       +16      0        0     1,351
+42   iapetus_sf_lp   Release 1.3, recovered    sign-off    +16      0       +8       0        0     4,203
+43   sf_bank_lp      Re-time as sign-off       re-time     +78.5    0       +15.5
+43   iapetus_sf_lp   Re-time as sign-off       re-time     +15.9    0       +8.0
+44   sf_bank_wide    First layout, 256x256     eco         +73      0       +16      0        0     7,664
+44   sf_bank_wide    As above                  sign-off    +82      0       +16      0        0     1,288
+45   sf_bank_wide    Chain input, timing, hold eco         +79      0       +15      0        0     7,637
+45   sf_bank_wide    Whole run, recorded       sign-off    +176     0       +14      0        0     1,261
+45   iapetus_sf_wide Run 42's top, new views   sign-off    +16      0       +8       0        0     4,203
+==== =============== ========================= =========== ======== ======= ======== ======== ===== ========
 
 2 Records
 =========
@@ -131,6 +138,7 @@ Record                     Subject
 11_speed_grade_1g.rst      Runs 22 to 31, the 1 GHz speed grade and release 1.2
 12_recovery_lp.rst         Runs 34 to 42, the recovered 850 MHz part and release 1.3
 13_review_1_3.rst          Run 43, review of release 1.3 on run 42's layouts
+14_derivative_wide.rst     Runs 44 and 45, the 256x256 derivative
 ========================== ==================================================
 
 3 Last Sign-off Runs

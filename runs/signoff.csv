@@ -44,6 +44,21 @@ iapetus_sf_lp,setup_slack_ns,0.016189
 iapetus_sf_lp,synth_cells,22194
 iapetus_sf_lp,timed_endpoints,34931
 iapetus_sf_lp,wire_length_um,271348
+iapetus_sf_wide,bench_lookups_per_kcycle,941
+iapetus_sf_wide,bench_uncontended_latency_cycles,8
+iapetus_sf_wide,cell_area_um2,4203.11
+iapetus_sf_wide,core_area_um2,43012.3
+iapetus_sf_wide,die_area_um2,75282.7
+iapetus_sf_wide,excepted_endpoints,384
+iapetus_sf_wide,exceptions,14
+iapetus_sf_wide,hold_slack_ns,0.007976
+iapetus_sf_wide,max_delays_ns,1.176
+iapetus_sf_wide,period_ns,1.176
+iapetus_sf_wide,power_mw,98.114
+iapetus_sf_wide,setup_slack_ns,0.016189
+iapetus_sf_wide,synth_cells,22194
+iapetus_sf_wide,timed_endpoints,34931
+iapetus_sf_wide,wire_length_um,271348
 sf_bank,bench_lookups_per_kcycle,941
 sf_bank,bench_uncontended_latency_cycles,8
 sf_bank,cell_area_um2,1434.21
@@ -86,3 +101,17 @@ sf_bank_lp,setup_slack_ns,0.078554
 sf_bank_lp,synth_cells,8368
 sf_bank_lp,timed_endpoints,9484
 sf_bank_lp,wire_length_um,124804
+sf_bank_wide,bench_lookups_per_kcycle,941
+sf_bank_wide,bench_uncontended_latency_cycles,8
+sf_bank_wide,cell_area_um2,1260.62
+sf_bank_wide,core_area_um2,11736
+sf_bank_wide,die_area_um2,14874.2
+sf_bank_wide,excepted_endpoints,0
+sf_bank_wide,exceptions,1
+sf_bank_wide,hold_slack_ns,0.014272
+sf_bank_wide,period_ns,1.176
+sf_bank_wide,power_mw,19.1104
+sf_bank_wide,setup_slack_ns,0.175786
+sf_bank_wide,synth_cells,8067
+sf_bank_wide,timed_endpoints,9160
+sf_bank_wide,wire_length_um,94541.8
