@@ -702,9 +702,10 @@ layout, byte for byte, so its die, abstract, pins, bumps, grid and clock
 insertion at the ports are the recovered part's (section 10). The
 partitions keep their outline, pins and ports. The items that differ for
 the chip are listed in the table below. The recovered part's figures come
-from the release run (run 42), and the derivative's are estimates made
-from them in the IAPETUS-SF Implementation Plan, section 15 (The 256x256
-Derivative), until its own sign-off measures them.
+from the release run (run 42), and the derivative's from its sign-off in
+the working build (run 45), whose release run is still to come. The
+plan's estimates stand in the IAPETUS-SF Implementation Plan, section 15
+(The 256x256 Derivative).
 
 ============================================== ===================== =====================
 Item                                           Recovered (run 42)    Derivative
@@ -713,10 +714,10 @@ Macros in the block                            27                    19
 Precise macros in each partition               4 of 256x128          2 of 256x256
 March C- engines in each partition             6                     4
 Macro power for IR analysis, each partition    11.6 mW               11.6 mW
-Workload power, top with partitions            108.9 mW              about 98.6 mW
-Partition power at its workload                21.8 mW               about 19.2 mW
+Workload power, top with partitions            108.9 mW              98.1 mW
+Partition power at its workload                21.8 mW               19.1 mW
 Macro leakage, each partition (typical view)   773 uW                516 uW
-Standard-cell leakage at SS, top and partition 158 uW, 16.0 uW       158 uW, about 15.5 uW
+Standard-cell leakage at SS, top and partition 158 uW, 16.0 uW       158 uW, 15.3 uW
 ============================================== ===================== =====================
 
 The memory test covers every cell of the bank macros and takes as long
@@ -734,7 +735,11 @@ The partition's Liberty views are written from the derivative's own
 layout, one session a corner, as section 10.2 describes. They hold the
 same ports and arcs as the recovered partition's with new delays, and
 the top is signed off with them. A chip that takes this part times its
-paths into the partitions again from these views.
+paths into the partitions again from these views. ``make handoff-wide``
+writes the derivative's 27 views with their SHA-256 sums, reads back 12
+of them, runs the netlist simulations on the hand-off netlists, and
+finds the top's abstract with release 1.1's outline and 335 pins (run
+45, in the working build).
 
 12 Open Items
 =============

@@ -160,7 +160,29 @@ paths (12). The macros' share follows the kit's view, which gives a
 256x256 the clock energy and leakage of a 256x128, so the power and
 leakage of the macros are estimates (plan section 15.6).
 
-5 Not Checked
+5 Hand-off and Rebuilds
+=======================
+
+``make handoff-wide`` in the working build wrote the derivative's 27
+views with their SHA-256 sums, read back 12 of them, and passed the five
+netlist runs (scan shift of the partition and the top, the reset runs
+and the rail-off run). The top's abstract has release 1.1's outline and
+pins:
+
+::
+
+    FIGURE abstract_pins 335
+    FIGURE abstract_pins_changed 0
+    FIGURE abstract_pins_missing 0
+    FIGURE abstract_pins_extra 0
+
+Its abstract check made release 1.1's views in ``build/``, whose inputs
+had changed with the partition's constraints and floorplan script, so
+release 1.1's partition, top and ECO stage were rebuilt there first.
+Both final DEFs kept run 20's SHA-256. The 1 GHz partition, rebuilt in a
+scratch folder, kept run 33's.
+
+6 Not Checked
 =============
 
 - Run 44's breakdown was not run; its hold-cell count is the ECO
