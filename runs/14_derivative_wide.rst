@@ -1,9 +1,9 @@
 .. ----------------------------------------------------------------------
-.. 14_derivative_wide.rst  Runs 44 and 45, the 256x256 derivative
+.. 14_derivative_wide.rst  Runs 44 to 46, the 256x256 derivative
 .. ----------------------------------------------------------------------
 
 ==============================================
-Runs 44 and 45: The 256x256 Derivative
+Runs 44 to 46: The 256x256 Derivative
 ==============================================
 
 1 Starting Point
@@ -182,7 +182,30 @@ release 1.1's partition, top and ECO stage were rebuilt there first.
 Both final DEFs kept run 20's SHA-256. The 1 GHz partition, rebuilt in a
 scratch folder, kept run 33's.
 
-6 Not Checked
+6 Clean Clone (run 46)
+======================
+
+Run 46 ran ``make signoff-wide SIGNOFF_FLAGS=--release`` at six threads
+in a clean clone of commit 76d72fc beside the locked limits, with an
+empty build folder and an empty HOME, alone on the machine but for CI
+and the hand-off above. It took 95 minutes. Both levels passed with the
+record of run 45 compared, the own checks passed, and ``git status`` was
+empty at the end:
+
+::
+
+    SIGNOFF PASS sf_bank_wide: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    build/wide/lp/sf_bank/5_final.def: OK
+    build/wide/lp/iapetus_sf/5_final.def: OK
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS iapetus_sf_wide: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    own checks passed
+
+The partition's final DEF equals run 45's (SHA-256 4066eb98...3211222).
+Run 46 is not release 1.4's release run, which runs the four parts side
+by side at one commit.
+
+7 Not Checked
 =============
 
 - Run 44's breakdown was not run; its hold-cell count is the ECO

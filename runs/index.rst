@@ -42,7 +42,8 @@ made no layout, and its rows give the router's re-time of run 42's
 recovered databases with sign-off's extraction and each gate input
 timed alone. The eco rows of runs 44 and 45 give the router's report of
 the ECO stage's result, with the design area, and run 45's top row is
-the sign-off of run 42's top with run 45's partition views.
+the sign-off of run 42's top with run 45's partition views. Run 46
+rebuilt the derivative in a clean clone with the record compared.
 
 ==== =============== ========================= =========== ======== ======= ======== ======== ===== ========
 Run  Level           Change                    Stage       WNS ps   TNS ps  Hold ps  Overflow DRC   Area um2
@@ -115,6 +116,8 @@ Run  Level           Change                    Stage       WNS ps   TNS ps  Hold
 45   sf_bank_wide    Chain input, timing, hold eco         +79      0       +15      0        0     7,637
 45   sf_bank_wide    Whole run, recorded       sign-off    +176     0       +14      0        0     1,261
 45   iapetus_sf_wide Run 42's top, new views   sign-off    +16      0       +8       0        0     4,203
+46   sf_bank_wide    Clean clone, --release    sign-off    +176     0       +14      0        0     1,261
+46   iapetus_sf_wide Clean clone, --release    sign-off    +16      0       +8       0        0     4,203
 ==== =============== ========================= =========== ======== ======= ======== ======== ===== ========
 
 2 Records
@@ -138,7 +141,7 @@ Record                     Subject
 11_speed_grade_1g.rst      Runs 22 to 31, the 1 GHz speed grade and release 1.2
 12_recovery_lp.rst         Runs 34 to 42, the recovered 850 MHz part and release 1.3
 13_review_1_3.rst          Run 43, review of release 1.3 on run 42's layouts
-14_derivative_wide.rst     Runs 44 and 45, the 256x256 derivative
+14_derivative_wide.rst     Runs 44 to 46, the 256x256 derivative
 ========================== ==================================================
 
 3 Last Sign-off Runs
