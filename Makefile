@@ -43,10 +43,12 @@ all: synth-bank synth-top
 # touched file with the same content, then redoes nothing.
 STAMP_DIR := $(BUILD_DIR)/stamps
 
+# The new list is written under a name of the shell's own, so that two
+# makes which compute the same stamp side by side never share a file.
 $(STAMP_DIR)/%.sha256: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $* changed"; fi
+	@new=$@.new$$$$; sha256sum $(filter-out FORCE,$^) > $$new || { rm -f $$new; exit 1; }; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "inputs of $* changed"; fi
 
 .PHONY: FORCE
 FORCE:
@@ -98,9 +100,14 @@ CI_FUNCTION ?= lock,design,bench,mutants,coverage
 ci: ci-bank-place ci-early ci-function tests ci-early-parts
 
 # The other parts' early checks build in folders of their own, so they
-# run side by side
+# run side by side. The derivative's early and function checks share its
+# patched sources, and its function check reads the recovered part's:
+# both copies are made first, since two makes that copy one folder side
+# by side delete each other's files.
 .PHONY: ci-early-parts
 ci-early-parts:
+	$(MAKE) GRADE=lp eco-sources
+	$(MAKE) GRADE=wide eco-sources
 	$(MAKE) -j4 --output-sync=recurse ci-early-1g ci-early-lp ci-early-wide ci-function-wide
 
 # The 1 GHz grade's levels, placed and synthesized in its own folder
