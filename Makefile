@@ -59,6 +59,7 @@ include eco/eco.mk
 include scripts/own/own.mk
 include tests/tests.mk
 include tests/gated.mk
+include tests/merges.mk
 include flow/handoff.mk
 
 # ----------------------------------------------------------------------
@@ -108,7 +109,15 @@ ci: ci-bank-place ci-early ci-function tests ci-early-parts
 ci-early-parts:
 	$(MAKE) GRADE=lp eco-sources
 	$(MAKE) GRADE=wide eco-sources
-	$(MAKE) -j4 --output-sync=recurse ci-early-1g ci-early-lp ci-early-wide ci-function-wide
+	$(MAKE) -j4 --output-sync=recurse ci-early-1g ci-early-lp ci-early-wide ci-function-wide ci-merges
+
+# The exact MERGES count of release 1.1 and the recovered part; the
+# derivative's runs with its function check
+.PHONY: ci-merges
+ci-merges:
+	$(MAKE) eco-sources
+	$(MAKE) merges-check
+	$(MAKE) GRADE=lp merges-check
 
 # The 1 GHz grade's levels, placed and synthesized in its own folder
 .PHONY: ci-early-1g
@@ -302,6 +311,7 @@ ci-function-wide:
 	$(MAKE) GRADE=lp eco-sources
 	$(MAKE) GRADE=lp gated-macro-check
 	$(MAKE) GRADE=wide gated-macro-check
+	$(MAKE) GRADE=wide merges-check
 
 breakdown-wide:
 	$(MAKE) GRADE=wide breakdown

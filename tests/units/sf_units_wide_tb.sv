@@ -94,6 +94,41 @@ module sf_units_wide_tb;
     .bist_wdata (engine_wdata)
   );
 
+  // Engine enables, counted at every clock edge after reset. An unknown
+  // enable counts as an access, so that it fails the count as well.
+  int engine_enables = 0;
+  int engine_writes = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && engine_ce !== 1'b0) begin
+      engine_enables <= engine_enables + 1;
+      if (engine_we !== 1'b0) begin
+        engine_writes <= engine_writes + 1;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Wrapper with its BIST port driven by the testbench
+  // ------------------------------------------------------------------
+
+  logic         direct_bist_en = 1'b0;
+  logic         direct_ce = 1'b0;
+  logic         direct_we = 1'b0;
+  logic [7:0]   direct_addr = '0;
+  logic [255:0] direct_wdata = '0;
+  logic         direct_bist_ce = 1'b0;
+  logic         direct_bist_we = 1'b0;
+  logic [7:0]   direct_bist_addr = '0;
+  logic [255:0] direct_bist_wdata = '0;
+  logic [255:0] direct_rdata;
+
+  sf_sram_sp_256x256 u_direct_sram (
+    .clk (clk), .ce (direct_ce), .we (direct_we), .addr (direct_addr), .wdata (direct_wdata), .rdata (direct_rdata),
+    .bist_en (direct_bist_en), .bist_ce (direct_bist_ce), .bist_we (direct_bist_we), .bist_addr (direct_bist_addr),
+    .bist_wdata (direct_bist_wdata)
+  );
+
   // ------------------------------------------------------------------
   // Wrappers with one stuck cell each
   // ------------------------------------------------------------------
@@ -244,6 +279,84 @@ module sf_units_wide_tb;
     end
   endtask
 
+  // With the BIST selected, the macro is enabled for the march's ten
+  // operations a word and for nothing else: not while the engine is idle
+  // before the start or after done, and not in its start or drain cycles
+  task automatic enable_pass();
+    int idle_enables;
+    int start_enables;
+    int start_writes;
+    @(negedge clk);
+    bist_en = 1'b1;
+    idle_enables = 0;
+    repeat (8) begin
+      @(negedge clk);
+      if (engine_ce !== 1'b0)
+        idle_enables++;
+    end
+    check(idle_enables == 0, $sformatf("BIST enabled the macro in %0d of 8 cycles before the start", idle_enables));
+
+    start_enables = engine_enables;
+    start_writes = engine_writes;
+    bist_start = 1'b1;
+    @(negedge clk);
+    bist_start = 1'b0;
+    wait (clean_done === 1'b1);
+    @(negedge clk);
+    $display("BIST enabled the macro %0d times, %0d of them writes",
+             engine_enables - start_enables, engine_writes - start_writes);
+    check(engine_enables - start_enables == 10 * 256,
+          $sformatf("BIST enabled the macro %0d times in one march, expected %0d",
+                    engine_enables - start_enables, 10 * 256));
+    check(engine_writes - start_writes == 5 * 256,
+          $sformatf("BIST wrote the macro %0d times in one march, expected %0d",
+                    engine_writes - start_writes, 5 * 256));
+
+    idle_enables = 0;
+    repeat (8) begin
+      @(negedge clk);
+      if (engine_ce !== 1'b0)
+        idle_enables++;
+    end
+    check(idle_enables == 0, $sformatf("BIST enabled the macro in %0d of 8 cycles after done", idle_enables));
+    bist_en = 1'b0;
+  endtask
+
+  // A read through the BIST port leaves the word as it was, whatever write
+  // data the port carries. The macro returns the old word on a write too,
+  // so only the second read and the functional read after it can show one.
+  task automatic bist_read_pass();
+    @(negedge clk);
+    direct_ce = 1'b1;
+    direct_we = 1'b1;
+    direct_addr = 8'd77;
+    direct_wdata = pattern(8'd77);
+    @(negedge clk);
+    direct_ce = 1'b0;
+    direct_we = 1'b0;
+    direct_bist_en = 1'b1;
+    direct_bist_wdata = ~pattern(8'd77);
+    for (int read = 0; read < 2; read++) begin
+      @(negedge clk);
+      direct_bist_ce = 1'b1;
+      direct_bist_we = 1'b0;
+      direct_bist_addr = 8'd77;
+      @(negedge clk);
+      direct_bist_ce = 1'b0;
+      direct_bist_wdata = '0;
+      check(direct_rdata === pattern(8'd77),
+            $sformatf("BIST read %0d at 77: %h, expected %h", read, direct_rdata, pattern(8'd77)));
+    end
+    @(negedge clk);
+    direct_bist_en = 1'b0;
+    direct_ce = 1'b1;
+    direct_addr = 8'd77;
+    @(negedge clk);
+    direct_ce = 1'b0;
+    check(direct_rdata === pattern(8'd77),
+          $sformatf("BIST reads changed word 77: %h, expected %h", direct_rdata, pattern(8'd77)));
+  endtask
+
   initial begin
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
@@ -259,6 +372,9 @@ module sf_units_wide_tb;
 
     // A second run gives the same result
     bist_pass();
+
+    enable_pass();
+    bist_read_pass();
 
     if (errors == 0) begin
       $display("UNITS PASS");
