@@ -702,8 +702,8 @@ layout, byte for byte, so its die, abstract, pins, bumps, grid and clock
 insertion at the ports are the recovered part's (section 10). The
 partitions keep their outline, pins and ports. The items that differ for
 the chip are listed in the table below. The recovered part's figures come
-from the release run (run 42), and the derivative's from its sign-off in
-the working build (run 45), whose release run is still to come. The
+from the release run of release 1.3 (run 42), and the derivative's from
+the release run of release 1.4 (run 47), which equal run 45's. The
 plan's estimates stand in the IAPETUS-SF Implementation Plan, section 15
 (The 256x256 Derivative).
 
@@ -739,7 +739,7 @@ paths into the partitions again from these views. ``make handoff-wide``
 writes the derivative's 27 views with their SHA-256 sums, reads back 12
 of them, runs the netlist simulations on the hand-off netlists, and
 finds the top's abstract with release 1.1's outline and 335 pins (run
-45, in the working build).
+47, in the release checkout).
 
 12 Open Items
 =============

@@ -43,7 +43,9 @@ recovered databases with sign-off's extraction and each gate input
 timed alone. The eco rows of runs 44 and 45 give the router's report of
 the ECO stage's result, with the design area, and run 45's top row is
 the sign-off of run 42's top with run 45's partition views. Run 46
-rebuilt the derivative in a clean clone with the record compared.
+rebuilt the derivative in a clean clone with the record compared. Run
+47 is the release run of release 1.4, at one commit, whose rows equal
+runs 20, 33, 42 and 45.
 
 ==== =============== ========================= =========== ======== ======= ======== ======== ===== ========
 Run  Level           Change                    Stage       WNS ps   TNS ps  Hold ps  Overflow DRC   Area um2
@@ -118,6 +120,14 @@ Run  Level           Change                    Stage       WNS ps   TNS ps  Hold
 45   iapetus_sf_wide Run 42's top, new views   sign-off    +16      0       +8       0        0     4,203
 46   sf_bank_wide    Clean clone, --release    sign-off    +176     0       +14      0        0     1,261
 46   iapetus_sf_wide Clean clone, --release    sign-off    +16      0       +8       0        0     4,203
+47   sf_bank         Release 1.4, 850 MHz      sign-off    +149     0       +16      0        0     1,434
+47   iapetus_sf      Release 1.4, 850 MHz      sign-off    +51      0       +13      0        0     4,500
+47   sf_bank_1g      Release 1.4, 1 GHz        sign-off    +98      0       +8       0        0     1,469
+47   iapetus_sf_1g   Release 1.4, 1 GHz        sign-off    +56      0       +9       0        0     4,565
+47   sf_bank_lp      Release 1.4, recovered    sign-off    +79      0       +16      0        0     1,351
+47   iapetus_sf_lp   Release 1.4, recovered    sign-off    +16      0       +8       0        0     4,203
+47   sf_bank_wide    Release 1.4, derivative   sign-off    +176     0       +14      0        0     1,261
+47   iapetus_sf_wide Release 1.4, derivative   sign-off    +16      0       +8       0        0     4,203
 ==== =============== ========================= =========== ======== ======= ======== ======== ===== ========
 
 2 Records
@@ -142,60 +152,90 @@ Record                     Subject
 12_recovery_lp.rst         Runs 34 to 42, the recovered 850 MHz part and release 1.3
 13_review_1_3.rst          Run 43, review of release 1.3 on run 42's layouts
 14_derivative_wide.rst     Runs 44 to 46, the 256x256 derivative
+15_release_1_4.rst         Run 47, the release run of release 1.4
 ========================== ==================================================
 
 3 Last Sign-off Runs
 ====================
 
-The verdicts of the release run of release 1.3 (run 42) are quoted
-below: ``make signoff SIGNOFF_FLAGS=--release``, ``make signoff-1g
-SIGNOFF_FLAGS=--release`` and ``make signoff-lp SIGNOFF_FLAGS=--release``
-side by side in one clean clone of commit 65b9913 beside the locked
-limits, with an empty build folder and an empty HOME (section 7 of the
-record of runs 34 to 42 gives the order and the hand-offs).
+The verdicts of the release run of release 1.4 (run 47) are quoted
+below: ``make signoff``, ``make signoff-1g``, ``make signoff-lp`` and
+``make signoff-wide``, each with ``SIGNOFF_FLAGS=--release``, side by
+side in one clean clone of commit 531783f beside the locked limits, with
+an empty build folder and an empty HOME (the record of run 47 gives the
+order and the hand-offs).
 
 ::
 
-    signoff run -j 5 signoff/sf_bank.toml --release --out build/signoff/sf_bank
+    signoff run -j 4 signoff/sf_bank.toml --release --out build/signoff/sf_bank
     PASS  lock         3 of 3 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 1952 s
+            note: the deck ran on 36 of the die's 168 windows; --seed draws others
+    PASS  goals        2 of 2 items passed, 0 s
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS sf_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-
-    signoff run -j 5 signoff/iapetus_sf_eco.toml --release --out build/signoff/iapetus_sf
-    PASS  frozen       7 of 7 items passed, 204 s
-    PASS  drc          3 of 3 items passed, 3714 s
+    signoff run -j 4 signoff/iapetus_sf_eco.toml --release --out build/signoff/iapetus_sf
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  frozen       7 of 7 items passed, 218 s
+    PASS  drc          3 of 3 items passed, 4653 s
             note: the deck ran on 154 of the die's 768 windows; --seed draws others
     PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS iapetus_sf: 31 passed; not applicable: antenna, rebuilt, faults
-
     build/sf_bank/5_final.def: OK
     build/eco/iapetus_sf/6_eco.def: OK
 
-    signoff run -j 5 signoff/sf_bank_1g.toml --release --out build/1g/signoff/sf_bank_1g
+    signoff run -j 4 signoff/sf_bank_1g.toml --release --out build/1g/signoff/sf_bank_1g
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 2090 s
+            note: the deck ran on 36 of the die's 168 windows; --seed draws others
+    PASS  goals        2 of 2 items passed, 0 s
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS sf_bank_1g: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-
-    signoff run -j 5 signoff/iapetus_sf_1g.toml --release --out build/1g/signoff/iapetus_sf_1g
-    PASS  drc          3 of 3 items passed, 3869 s
+    signoff run -j 4 signoff/iapetus_sf_1g.toml --release --out build/1g/signoff/iapetus_sf_1g
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 4609 s
             note: the deck ran on 154 of the die's 768 windows; --seed draws others
     PASS  levels       1 of 1 items passed, 0 s
     PASS  goals        4 of 4 items passed, 0 s
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS iapetus_sf_1g: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-
     build/1g/sf_bank/5_final.def: OK
     build/1g/iapetus_sf/5_final.def: OK
 
-    signoff run -j 5 signoff/sf_bank_lp.toml --release --out build/lp/signoff/sf_bank_lp
+    signoff run -j 4 signoff/sf_bank_lp.toml --release --out build/lp/signoff/sf_bank_lp
     PASS  lock         2 of 2 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 2130 s
+            note: the deck ran on 36 of the die's 168 windows; --seed draws others
+    PASS  goals        2 of 2 items passed, 0 s
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS sf_bank_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-
-    signoff run -j 5 signoff/iapetus_sf_lp.toml --release --out build/lp/signoff/iapetus_sf_lp
-    PASS  drc          3 of 3 items passed, 3791 s
+    signoff run -j 4 signoff/iapetus_sf_lp.toml --release --out build/lp/signoff/iapetus_sf_lp
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 4571 s
             note: the deck ran on 154 of the die's 768 windows; --seed draws others
     PASS  levels       1 of 1 items passed, 0 s
     PASS  goals        4 of 4 items passed, 0 s
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS iapetus_sf_lp: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    build/lp/sf_bank/5_final.def: OK
+    build/lp/iapetus_sf/5_final.def: OK
+
+    signoff run -j 4 signoff/sf_bank_wide.toml --release --out build/wide/signoff/sf_bank_wide
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 2084 s
+            note: the deck ran on 36 of the die's 168 windows; --seed draws others
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS sf_bank_wide: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    build/wide/lp/sf_bank/5_final.def: OK
+    build/wide/lp/iapetus_sf/5_final.def: OK
+    signoff run -j 4 signoff/iapetus_sf_wide.toml --release --out build/wide/signoff/iapetus_sf_wide
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 4628 s
+            note: the deck ran on 154 of the die's 768 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS iapetus_sf_wide: 30 passed; not applicable: frozen, antenna, rebuilt, faults
