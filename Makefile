@@ -98,26 +98,36 @@ CI_FUNCTION ?= lock,design,bench,mutants,coverage
 
 # Each level runs in a target of its own, so that under make -k a failure
 # at one level leaves the other reported
-ci: ci-bank-place ci-early ci-function tests ci-early-parts
+ci: ci-bank-place ci-early ci-checks
 
-# The other parts' early checks build in folders of their own, so they
-# run side by side. The derivative's early and function checks share its
-# patched sources, and its function check reads the recovered part's:
-# both copies are made first, since two makes that copy one folder side
-# by side delete each other's files.
-.PHONY: ci-early-parts
-ci-early-parts:
+# Once the partition is placed and both levels are synthesized, the other
+# checks build or read folders of their own and run side by side. The
+# patched sources of each part are copied first, since two makes that
+# copy one folder side by side delete each other's files.
+.PHONY: ci-checks ci-merges ci-merges-lp ci-merges-wide ci-gated-lp ci-gated-wide
+ci-checks:
+	$(MAKE) eco-sources
 	$(MAKE) GRADE=lp eco-sources
 	$(MAKE) GRADE=wide eco-sources
-	$(MAKE) -j4 --output-sync=recurse ci-early-1g ci-early-lp ci-early-wide ci-function-wide ci-merges
+	$(MAKE) -j6 --output-sync=recurse ci-function-bank ci-function-top tests \
+	  ci-early-1g ci-early-lp ci-early-wide ci-function-wide \
+	  ci-merges ci-merges-lp ci-merges-wide ci-gated-lp ci-gated-wide
 
-# The exact MERGES count of release 1.1 and the recovered part; the
-# derivative's runs with its function check
-.PHONY: ci-merges
+# Exact MERGES count and late reads of the gated macros, by part
 ci-merges:
-	$(MAKE) eco-sources
 	$(MAKE) merges-check
+
+ci-merges-lp:
 	$(MAKE) GRADE=lp merges-check
+
+ci-merges-wide:
+	$(MAKE) GRADE=wide merges-check
+
+ci-gated-lp:
+	$(MAKE) GRADE=lp gated-macro-check
+
+ci-gated-wide:
+	$(MAKE) GRADE=wide gated-macro-check
 
 # The 1 GHz grade's levels, placed and synthesized in its own folder
 .PHONY: ci-early-1g
@@ -308,10 +318,6 @@ ci-function-wide:
 	$(SIGNOFF) run -j $(TOOL_THREADS) signoff/sf_bank_wide.toml --only $(CI_FUNCTION) --out build/wide/signoff/ci_sf_bank_wide
 	$(SIGNOFF) run -j $(TOOL_THREADS) signoff/iapetus_sf_wide.toml --only lock,design,bench --out build/wide/signoff/ci_iapetus_sf_wide
 	$(MAKE) GRADE=wide tests
-	$(MAKE) GRADE=lp eco-sources
-	$(MAKE) GRADE=lp gated-macro-check
-	$(MAKE) GRADE=wide gated-macro-check
-	$(MAKE) GRADE=wide merges-check
 
 breakdown-wide:
 	$(MAKE) GRADE=wide breakdown
