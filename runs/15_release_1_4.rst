@@ -77,10 +77,12 @@ and constraints changed in this release, kept run 33's SHA-256.
 3 Figures
 =========
 
-The recorded sign-off figures of every level equal those of its earlier
-run at the record's digits: runs 20 (release 1.1), 33 (1 GHz), 42
-(recovered) and 45 (derivative). The own checks' figures of the four
-parts are listed in the table below.
+Every figure in ``runs/signoff.csv`` for seven of the levels equals run
+47's at the record's six digits. The exception is release 1.1's top, whose
+record is release 1.0's (run 15). Its figures are those of run 20, and
+they stand within the record's 2% (cell area 4,500 against 4,455 um2,
+setup +50.8 against +52.1 ps), as in runs 20, 33 and 42. The own checks'
+figures of the four parts are listed in the table below.
 
 ============================== ============ ============ ============ ============
 Own check                      Release 1.1  1 GHz        Recovered    Derivative
