@@ -60,6 +60,7 @@ include scripts/own/own.mk
 include tests/tests.mk
 include tests/gated.mk
 include tests/merges.mk
+include tests/linktests.mk
 include flow/handoff.mk
 
 # ----------------------------------------------------------------------
@@ -107,11 +108,13 @@ ci: ci-bank-place ci-early ci-checks
 .PHONY: ci-checks ci-merges ci-merges-lp ci-merges-wide ci-gated-lp ci-gated-wide
 ci-checks:
 	$(MAKE) eco-sources
+	$(MAKE) GRADE=1g eco-sources
 	$(MAKE) GRADE=lp eco-sources
 	$(MAKE) GRADE=wide eco-sources
 	$(MAKE) -j6 --output-sync=recurse ci-function-bank ci-function-top tests \
 	  ci-early-1g ci-early-lp ci-early-wide ci-function-wide \
-	  ci-merges ci-merges-lp ci-merges-wide ci-gated-lp ci-gated-wide
+	  ci-merges ci-merges-lp ci-merges-wide ci-gated-lp ci-gated-wide \
+	  ci-linktests ci-linktests-1g ci-linktests-lp ci-linktests-wide
 
 # Exact MERGES count and late reads of the gated macros, by part
 ci-merges:
