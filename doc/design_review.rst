@@ -291,8 +291,9 @@ Check section of the IAPETUS-SF Implementation Plan.
        entry 16 is passed by 42 starts.
      - medium
      - A start never moves the search past a waiting entry that is held
-       back only by its own bank, so at most 31 starts pass an entry that
-       no order rule holds (Interface Specification, section 3.5).
+       back only by its own bank, so the search waits at entry 16, and the
+       starts that pass an entry that no order rule holds stay within the
+       bound of the Interface Specification, section 3.5.
      - ``test=hazards`` (round-robin trials with the other entries in
        other banks and in the entry's own bank)
      - closed
@@ -420,7 +421,8 @@ Check section of the IAPETUS-SF Implementation Plan.
        search there, and a probe saw a different start order at the ports.
      - low
      - The RTL applies the in-flight rule from the second edge and lets the
-       bank's spacing cover the first, which keeps the bound of 31 starts.
+       bank's spacing cover the first, which keeps the start bound of the
+       Interface Specification, section 3.5.
        Section 3.5 now says so, and the RTL is unchanged.
      - ``test=hazards`` (round-robin set-edge trial)
      - closed

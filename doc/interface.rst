@@ -178,21 +178,30 @@ Class      Credits Returned
 ========== ======= ==================================================
 
 A response is consumed in the cycle after the edge that samples it, so its
-class 1 credit pulse is high in the second cycle after that edge.
+class 1 credit pulse is high in the second cycle after that edge. A dropped
+response returns its credit as any other.
 
 ``req_link_active`` tells the mesh stop whether the link is up. It is low
 while the clk domain is in reset and rises within 8 cycles after
-``rst_n`` is released. It falls when ``CTRL.LINK_EN`` is 0 and the tracker
-is empty, and rises again when ``LINK_EN`` is set. While it is low, the mesh
-stop sends nothing and discards every credit it holds. After each rise the
-filter returns all 36 credits afresh, one per cycle on each wire, and the
-mesh stop returns its snoop and completion credits.
+``rst_n`` is released. It falls when ``CTRL.LINK_EN`` is 0, the tracker is
+empty and no class 0 message is sampled on that edge, and rises again when
+``LINK_EN`` is set. The mesh stop acts on the link state that it registered
+at the previous edge, so it may still send in the first cycle after the
+fall. From the second cycle after the fall it sends nothing and discards
+every credit it holds. After each rise the filter returns all 36 credits
+afresh, one per cycle on each wire, and the mesh stop returns its snoop and
+completion credits.
 
-A message is accepted only if ``req_link_active`` was high in the cycle
-before it arrives. A message that arrives later, a class 0 message with no
-free tracker entry, and a snoop response that no entry is waiting for are
-dropped and set ``ERR_STATUS.PROTOCOL``. Class 0 credits are withheld while
-``LINK_EN`` is 0, and while the tracker is in reset.
+A message is accepted only if ``req_link_active`` was high in one of the
+two cycles before the edge that samples it. A class 0 message sampled on
+the falling edge holds the link up, as an entry of the tracker does. One
+sampled on the edge after the fall raises the link again on the next edge,
+and the link stays up until that request has completed and the tracker is
+empty again, with ``LINK_EN`` still 0. A message that arrives later, a
+class 0 message with no free tracker entry, and a snoop response that no
+entry is waiting for are dropped and set ``ERR_STATUS.PROTOCOL``. Class 0
+credits are withheld while ``LINK_EN`` is 0, and while the tracker is in
+reset.
 
 2.3 Snoop channel
 -----------------
@@ -214,8 +223,9 @@ Bits      Field      Meaning
                      (bits [9:0] zero) for SNP_REGION
 ========= ========== ====================================================
 
-Group g holds agents 4g to 4g+3. ``SNP_SHARED`` asks the agent to keep at
-most a shared copy and write back dirty data. ``SNP_INVALID`` asks it to
+Group g holds agents 4g to 4g+3, and bits [60:59] are zero in a group
+snoop. ``SNP_SHARED`` asks the agent to keep at most a shared copy and
+write back dirty data. ``SNP_INVALID`` asks it to
 drop the line, and ``SNP_REGION`` to drop every line of the 1 KB region.
 Every agent that a snoop addresses, alone or in a group, returns exactly one
 ``SNP_RESP`` with the snoop's entry number, whether it held the line or not.
@@ -226,7 +236,8 @@ A group snoop therefore brings four responses.
 
 The filter sends a completion only while it holds a completion credit,
 counted as for snoops from ``cmp_credit``. There is exactly one completion
-for every accepted class 0 message. The fields are given in the table
+for every accepted class 0 message, also for one accepted on the edge after
+the link fell (section 2.2). The fields are given in the table
 below.
 
 ========= ========== ====================================================
@@ -309,8 +320,8 @@ of agent ``a``, which is ``a`` divided by 4.
 
 A caching request that misses takes the lowest free precise way of its set.
 The new way gets age 0 and every other valid way's age goes up by one,
-saturating at 3. The oldest way is the one with the highest age, the lowest
-way number breaking ties.
+saturating at 3. Ages change only when a way is allocated. The oldest way
+is the one with the highest age, the lowest way number breaking ties.
 
 When the set has no free way, the bank merges one region in the same access.
 The region merged is that of the oldest way among the ways of other regions,
@@ -333,7 +344,8 @@ its region snoops have arrived.
 A class 0 request waits in its tracker entry, without blocking the requests
 behind it, while any of the rules below holds. Requests that no rule holds
 back are performed in any order, so the completions of requests to
-different lines leave in any order.
+different lines leave in any order. Opcodes 6 and 7 take no part in these
+rules.
 
 1. Another entry with the same line address was accepted earlier.
 2. Another entry is invalidating the request's region. An entry that
@@ -367,31 +379,34 @@ cycle over all banks, with at most one start every two cycles in each bank.
 Interleaved traffic sustains at least 0.9 lookups per cycle.
 
 Bank starts are granted round robin over the 32 tracker entries. A class 0
-request takes the free entry with the lowest number, which is the entry
-number that its snoops carry. An entry is eligible in a cycle when it waits
-for its lookup, no rule of section 3.4 holds it back, and its bank is
-neither clearing its sets nor testing its macros nor started one or three
-edges earlier. In each cycle in which starts are allowed, the filter starts
-the eligible entry with the lowest number at or above the search start or,
-if there is none, the eligible entry with the lowest number. The search
-start moves to the entry above the one started. A start never moves the
-search past a waiting entry that is held back only by its own bank, so
-the search start stops at the first such entry that the start passed in
-search order. On the edge after a start to its own bank set, an entry
-counts as held back by its bank alone, because the rule of section 3.4 on
-accesses in flight applies to it from the next edge on, and the bank's own
-spacing covers that first edge. After a reset of the clk domain the search begins at entry 0. Starts are held
-back for every entry outside ON (section 5), during a memory test, while
-the snoop engine has no room for another result, and for one cycle when a
-completion has been kept from the attribute macros by four starts in a row.
-The bound below is counted in starts, so these holds do not change it.
+request sampled on an edge takes the lowest entry that is free after that
+edge, and the entry of a completion registered on that same edge is
+already free. Its snoops carry that entry number. An entry is eligible in
+a cycle when it waits for its lookup, no rule of section 3.4 holds it
+back, and its bank is neither clearing its sets nor testing its macros nor
+started one or three edges earlier. In each cycle in which starts are
+allowed, the filter starts the eligible entry with the lowest number at or
+above the search start or, if there is none, the eligible entry with the
+lowest number. The search start moves to the entry above the one started.
+A start never moves the search past a waiting entry that is held back only
+by its own bank, so the search start stops at the first such entry that
+the start passed in search order. On the edge after a start to its own
+bank set, an entry counts as held back by its bank alone, because the rule
+of section 3.4 on accesses in flight applies to it from the next edge on,
+and the bank's own spacing covers that first edge. After a reset of the
+clk domain the search begins at entry 0. Starts are held back for every
+entry outside ON (section 5), during a memory test, while the snoop engine
+has no room for another result, and for one cycle when a completion has
+been kept from the attribute macros on three edges and each of the last
+five cycles started an access.
 
-An entry that waits for its lookup with no rule of section 3.4 holding it
-back is therefore started before any other entry is started twice, so at
-most 31 starts pass it. The bound holds under any traffic, to its own bank
-or to the others, because a start in its own bank makes it ineligible for
-no more than the one and three edges after that start, and the search
-waits at it meanwhile.
+While an entry waits for its lookup and no rule of section 3.4 holds it
+back, at most 95 starts of other entries are made before it is started, or
+63 if no start is held back meanwhile. Each such start either moves the
+search start towards the entry, at most 31 times, or is made while the
+search start stays at an entry held back only by its own bank, at most
+twice at each of the at most 32 positions from the search start up to the
+entry's own, and at most once if no start is held back.
 
 4 Registers
 ===========
@@ -404,7 +419,9 @@ access must be a word (``ahb_hsize`` 3'b010). Other sizes and unmapped
 addresses get a two-cycle error response. Registers other than ``ID`` live
 in the clk domain and are reached by a handshake, so an access to them
 takes wait states. While the clk domain is in reset, an access to them gets
-an error response. Reserved bits read as zero and ignore writes.
+an error response. Reserved bits read as zero and ignore writes. Writes to RO
+registers are ignored, and WO registers read as zero, both with an OKAY
+response.
 
 4.2 Register map
 ----------------
@@ -462,7 +479,9 @@ BIST_FAIL     [26:0]  MACRO          0     Failing macros, bits as given below
 ============= ======= ============== ===== ==================================
 
 ``ERR_INFO`` holds the first dropped message after ``ERR_STATUS.PROTOCOL``
-was last cleared. The counters count from zero after reset and wrap. The
+was last cleared. An event in the cycle in which its ``ERR_STATUS`` bit is
+cleared sets the bit again, and for a dropped message ``ERR_INFO`` then
+holds that message. The counters count from zero after reset and wrap. The
 bits of ``BIST_FAIL`` are 0 and 1 for the attribute macros, 2 for the snoop
 queue, and ``3 + 6k + m`` for bit ``m`` of the ``bist_fail`` output of bank
 ``k``. Bits 0 to 3 of a bank report the precise macros by ways and bits 4
@@ -496,8 +515,9 @@ of the IAPETUS-SF Implementation Plan, section Pipeline). If ``pwr_good`` is fir
 sampled low at edge 1 or later, the access is started and counted. If it is
 first sampled low at edge 0, the access is started on the edge at which the
 state becomes FAILED and is not counted. If it is first sampled low at edge
--1 or earlier, the access is not started. In every case the request is held
-without a completion (section 5.4).
+-1 or earlier, the access is not started. The request is held without a
+completion unless ``pwr_good`` is first sampled low at edge 6 or later, when
+its result is used (section 5.4).
 
 5 Power sequence
 ================
@@ -525,8 +545,9 @@ Code   State        Meaning
 
 Software clears the caches, writes ``PWR_CMD.ARM``, polls until
 ``PWR_STATUS.ARMED`` is 1, checks that every cache is still flushed and
-idle, and writes ``PWR_CMD.OFF``. An OFF write while ``ARMED`` is 0 gets an
-error response and has no effect. The sequence then runs as follows.
+idle, and writes ``PWR_CMD.OFF``. ARM acts only in ON. A write that holds
+OFF while ``ARMED`` is 0 gets an error response, and none of its bits acts.
+The sequence then runs as follows.
 
 1. STOPPING. No new bank access is started. The state moves on when no
    access is in flight.
@@ -534,6 +555,7 @@ error response and has no effect. The sequence then runs as follows.
    asserted. ``pwr_sf_en`` falls one cycle later (OFF_WAIT).
 3. The state becomes OFF once the synchronized ``pwr_good`` has been seen
    low and ``PWR_OFF_TIME`` cycles have passed since ``pwr_sf_en`` fell.
+   A write of ``PWR_OFF_TIME`` acts at once, in OFF_WAIT too.
 
 A caching request accepted while ``ARMED`` is 1, or in STOPPING, clears
 ``ARMED``, sets ``ERR_STATUS.ABORT`` and returns the sequencer to ON.
@@ -559,8 +581,9 @@ banks and is looked up.
 --------
 
 Wake starts in OFF when a caching request is waiting, which is a level and
-not an event, or when ``PWR_CMD.WAKE`` is written. A caching request that
-waits in OFF_WAIT starts wake as soon as OFF is reached.
+not an event, or when ``PWR_CMD.WAKE`` is written. A WAKE write in any
+other state than OFF is ignored. A caching request that waits in OFF_WAIT
+starts wake as soon as OFF is reached.
 
 1. WAKE_WAIT. ``pwr_sf_en`` rises and the sequencer waits until the
    synchronized ``pwr_good`` rises from low.
@@ -569,8 +592,10 @@ waits in OFF_WAIT starts wake as soon as OFF is reached.
 3. The banks clear all 256 sets. Isolation is then released, bank issues
    resume and the state becomes ON.
 
-The filter is empty after every wake, and after every reset of the clk
-domain, which runs steps 1 to 3 itself with ``pwr_sf_en`` high from reset.
+The filter is empty after every wake and after every reset of the clk
+domain. After a reset the state starts in WAKE_CLEAR, with ``pwr_sf_en``
+high, and passes to WAKE_WAIT while ``pwr_good`` is low. Steps 2 and 3
+then run as in a wake.
 
 5.4 Loss of the rail
 --------------------
@@ -610,13 +635,19 @@ the wake steps run as after any reset.
 =============
 
 A write of ``BIST_CTRL`` with ``TOP`` or ``BANKS`` set starts a March C-
-test of the selected macros. It is accepted only while
-``STATUS.QUIESCED`` is 1 and the state is ON. Otherwise the write gets an
-error response and nothing starts. Software clears ``CTRL.LINK_EN``, polls
-``STATUS.QUIESCED``, starts the test, polls ``BIST_STATUS.BUSY`` until it
-is 0, reads the result and sets ``LINK_EN`` again. A bank test destroys the
-filter contents, so the caches must be flushed first, as for banks off. It
-ends with the clearing of all sets. The banks test their macros in parallel.
+test of the selected macros. It is accepted only while ``STATUS.QUIESCED``
+is 1, the state is ON and ``BIST_STATUS.BUSY`` is 0. Otherwise the write
+gets an error response and nothing starts. A write with neither bit set
+does nothing and gets an OKAY response. Software clears ``CTRL.LINK_EN``,
+polls ``STATUS.QUIESCED``, starts the test, polls ``BIST_STATUS.BUSY``
+until it is 0, reads the result and sets ``LINK_EN`` again. ``QUIESCED``
+rises only after every accepted request has completed and the link has
+been low for two cycles, so no request can still arrive once it is 1. A
+bank test destroys the filter contents, so the caches must be flushed
+first, as for banks off. It ends with the clearing of all sets, and
+``BUSY`` falls about 2,830 cycles after the write that starts a bank test
+(2,560 cycles of march and 256 of clearing). The banks test their macros
+in parallel.
 
 The 256x256 derivative (``sf_bank_wide`` and ``iapetus_sf_wide``) holds
 the precise ways of a bank in two 256x256 macros, ways 0 to 3 in macro 0
@@ -670,9 +701,18 @@ hresetn      The AHB slave returns to idle with ``ahb_hreadyout`` high. An
              configuration and its traffic runs on.
 ============ ===============================================================
 
-Both resets are synchronized inside the block. ``hresetn`` is sampled at
-the rising edges of ``hclk``, and a pulse is recognized when it is low at
-one of them. A one-cycle pulse driven from ``hclk`` is therefore the
+Both resets are synchronized inside the block. The clk domain enters reset
+on the third clk edge that samples ``rst_n`` low. Messages sampled on the
+first two such edges are accepted and then lost, and the outputs may still
+change after them. ``rst_n`` must stay low for at least four clk cycles, so
+that the synchronized reset holds the partitions in reset before ``rst_n``
+rises. A shorter pulse can release the partitions from the port, and one
+shorter than a clk period can reset some partition flops while the clk
+domain misses it.
+
+``hresetn`` is sampled at the rising edges of ``hclk``, and a pulse is
+recognized when it is low at one of them. A one-cycle pulse driven from
+``hclk`` is therefore the
 shortest that is recognized, and an asynchronous pulse must last two hclk
 periods to be certain of it. The reset reaches the AHB slave two hclk edges
 after the first edge that samples ``hresetn`` low, and the hclk domain
@@ -682,8 +722,10 @@ with an OKAY response and zero read data. A transfer that starts in the two
 cycles before the reset reaches the slave is accepted as usual, and it is
 abandoned when the reset arrives, as given in the table above. The clk
 domain leaves reset for the mesh channels two clk cycles after ``rst_n`` is
-released, and for AHB accesses within 16 clk cycles after it, because a
-request that was caught in the crossing by the reset must first drain. An
+released. For AHB accesses it leaves reset within 16 clk cycles, counted
+from the first clk edge that samples ``rst_n`` high, while the hclk period
+is below three clk periods, because a request that was caught in the
+crossing by the reset must first drain. An
 access in the first cycle after its domain leaves reset is handled
 normally.
 

@@ -105,7 +105,7 @@ reason = "the top's chains are stitched after the first placement, and the RTL t
 scheme = "other"
 from   = ["rst_n"]
 to     = ["u_bank0.rst_n", "u_bank1.rst_n", "u_bank2.rst_n", "u_bank3.rst_n"]
-reason = "the reset port asserts the partitions' synchronous reset through one AND gate from its first low edge; the release comes from the sequencer's bank reset register, which the synchronized reset holds, so only the assertion is asynchronous"
+reason = "the reset port asserts the partitions' synchronous reset through one AND gate from its first low edge; the release comes from the sequencer's bank reset register, which the synchronized reset sets before the port rises, because rst_n is held low for at least four clk cycles (IAPETUS-SF Interface Specification, section 7), so only the assertion is asynchronous"
 
 [[crossing]]
 scheme = "reset"
