@@ -18,8 +18,11 @@ MODEL_RTL  := $(wildcard rtl/models/*.v)
 ifdef GRADE
 include grade_$(GRADE)/grade.mk
 endif
+
+# Release 1.1's part takes the partition from the frozen RTL, which no
+# patch in eco/ changes, and the top from the patched copy
 BANK_RTL   ?= $(wildcard rtl/bank/*.v) $(COMMON_RTL)
-TOP_RTL    ?= $(wildcard rtl/top/*.v) $(BANK_RTL)
+TOP_RTL    ?= $(addprefix $(BUILD_DIR)/eco/src/,$(wildcard rtl/top/*.v)) $(BANK_RTL)
 
 BANK_SDC   ?= constraints/sf_bank_func.sdc
 TOP_SDC    ?= constraints/iapetus_sf_func.sdc
@@ -53,9 +56,17 @@ $(STAMP_DIR)/%.sha256: FORCE
 .PHONY: FORCE
 FORCE:
 
+# The top's settings of release 1.1's part, as the grades give theirs
+GRADE_TOP_SETTINGS ?= grade_1g/iapetus_sf_pins.tcl grade_1g/place_spares.tcl eco/spares.tcl
+
 include tools/tools.mk
 include flow/flow.mk
 include eco/eco.mk
+
+ifndef GRADE
+$(addprefix $(ECO_SRC)/,$(wildcard rtl/top/*.v)): $(ECO_SRC)/rtl.sha256
+endif
+
 include scripts/own/own.mk
 include tests/tests.mk
 include tests/gated.mk
@@ -161,10 +172,9 @@ ci-early-top: $(TOP_EARLY_NETLIST)
 ci-function-bank:
 	$(SIGNOFF) run -j $(TOOL_THREADS) signoff/sf_bank.toml --only $(CI_FUNCTION) --out $(CI_DIR)/ci_sf_bank
 
-# The top's function is release 1.1's: the frozen RTL and bench with the
-# ECO's patches
+# The top's function is the frozen RTL and bench with the patches
 ci-function-top: eco-sources
-	$(SIGNOFF) run -j $(TOOL_THREADS) signoff/iapetus_sf_eco.toml --only $(CI_FUNCTION) --out $(CI_DIR)/ci_iapetus_sf
+	$(SIGNOFF) run -j $(TOOL_THREADS) signoff/iapetus_sf.toml --only $(CI_FUNCTION) --out $(CI_DIR)/ci_iapetus_sf
 
 # ----------------------------------------------------------------------
 # Faults that the flow must catch
@@ -217,19 +227,18 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-bank signoff-top doc-images
 
 # Every level from its sources to GDS, then the sign-off command at each
-# level, the partition first, and the project's own checks. Release 1.1's
-# top is release 1.0's layout, rebuilt from the frozen files, with the
-# ECO stage on it, and is signed off by its own configuration. Both final
-# DEFs must keep release 1.1's SHA-256.
+# level, the partition first, and the project's own checks. The partition
+# is release 1.0's layout, and the top is laid out from the patched
+# sources. Both final DEFs must keep release 1.5's SHA-256.
 signoff: signoff-bank signoff-top
 	$(MAKE) own-checks
-	sha256sum -c eco/release_1.1_defs.sha256
+	sha256sum -c flow/release_1.5_defs.sha256
 
 signoff-bank: layout-bank views-bank gds-bank check-floorplan-bank
 	$(SIGNOFF) run -j $(TOOL_THREADS) signoff/sf_bank.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/sf_bank
 
-signoff-top: signoff-bank eco-start layout-eco gds-eco eco-frozen check-clamps-top bumps-top
-	$(SIGNOFF) run -j $(TOOL_THREADS) signoff/iapetus_sf_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/iapetus_sf
+signoff-top: signoff-bank layout-top gds-top check-clamps-top bumps-top
+	$(SIGNOFF) run -j $(TOOL_THREADS) signoff/iapetus_sf.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/iapetus_sf
 
 # ----------------------------------------------------------------------
 # 1 GHz speed grade
@@ -239,10 +248,10 @@ signoff-top: signoff-bank eco-start layout-eco gds-eco eco-frozen check-clamps-t
 # its own configurations (grade_1g/grade.mk)
 .PHONY: signoff-1g handoff-1g abstract-1g
 
-# Both final DEFs must keep release 1.2's SHA-256
+# Both final DEFs must keep release 1.5's SHA-256
 signoff-1g:
 	$(MAKE) GRADE=1g signoff-grade
-	sha256sum -c grade_1g/release_1.2_defs.sha256
+	sha256sum -c grade_1g/release_1.5_defs.sha256
 
 # Hand-off views, read-back and netlist runs of the grade, and its top's
 # abstract held to release 1.1's outline and pins
@@ -268,10 +277,10 @@ abstract-1g: $(TOP_VIEWS_DIR)/iapetus_sf.lef
 # own configurations (grade_lp/grade.mk)
 .PHONY: signoff-lp handoff-lp abstract-lp ci-early-lp breakdown-lp
 
-# Both final DEFs must keep run 42's SHA-256
+# Both final DEFs must keep release 1.5's SHA-256
 signoff-lp:
 	$(MAKE) GRADE=lp signoff-grade
-	sha256sum -c grade_lp/release_1.3_defs.sha256
+	sha256sum -c grade_lp/release_1.5_defs.sha256
 
 # Hand-off views, read-back and netlist runs of the part, and its top's
 # abstract held to release 1.1's outline and pins
@@ -348,8 +357,8 @@ pin-table-wide:
 # final layout.
 BREAKDOWN_DIR  := $(BUILD_DIR)/breakdown
 BREAKDOWN_BANK ?= sf_bank
-BREAKDOWN_TOP  ?= iapetus_sf_eco
-BREAKDOWN_TOP_SPEF ?= $(TOP_FINAL).spef
+BREAKDOWN_TOP  ?= iapetus_sf
+BREAKDOWN_TOP_SPEF ?= $(TOP_LAYOUT_DIR)/4_eco.spef
 
 .PHONY: breakdown
 breakdown: $(BREAKDOWN_DIR)/sf_bank.rpt $(BREAKDOWN_DIR)/iapetus_sf.rpt
@@ -371,10 +380,9 @@ $(BREAKDOWN_DIR)/iapetus_sf.rpt: $(TOP_FINAL).odb $(BANK_LIBS) $(BANK_GDS) scrip
 
 # Small copies of the layout pictures for the documents, made from the
 # pictures of the last layout of each level
-doc-images: pictures-bank pictures-top pictures-eco
+doc-images: pictures-bank pictures-top
 	mkdir -p doc/images
 	convert $(BANK_LAYOUT_DIR)/5_final.png -resize 480x doc/images/sf_bank_final.png
 	convert $(BANK_LAYOUT_DIR)/2_place.png -resize 480x doc/images/sf_bank_placed.png
-	convert $(ECO_LAYOUT_DIR)/6_eco.png -resize 480x doc/images/iapetus_sf_final.png
+	convert $(TOP_LAYOUT_DIR)/5_final.png -resize 480x doc/images/iapetus_sf_final.png
 	convert $(TOP_LAYOUT_DIR)/2_place.png -resize 480x doc/images/iapetus_sf_placed.png
-	cp $(ECO_LAYOUT_DIR)/patch_area.png doc/images/iapetus_sf_eco_patch.png

@@ -100,11 +100,14 @@ port budgets of section 4 count from that mean, as sign-off measures them.
 ``rst_n`` resets the clk domain and ``hresetn`` the hclk domain. Each is
 synchronized inside the block and can be asserted alone. ``rst_n`` also
 holds the partitions in reset from the first ``clk`` edge at which it is
-low, whatever state the block started in. ``req_link_active`` rises within
-8 ``clk`` cycles after ``rst_n`` is released, and the clk-domain registers
-answer AHB accesses with an error response for up to 16 ``clk`` cycles
-after it. The hclk domain leaves reset two ``hclk`` cycles after
-``hresetn`` is released. The effects of each reset are given in the
+low, whatever state the block started in. ``rst_n`` must stay low for at
+least four ``clk`` cycles, so that the synchronized reset holds the
+partitions in reset before ``rst_n`` rises. ``req_link_active`` rises
+within 8 ``clk`` cycles after ``rst_n`` is released, and the clk-domain
+registers answer AHB accesses with an error response for up to 16 ``clk``
+cycles, counted from the first ``clk`` edge that samples ``rst_n`` high,
+while the ``hclk`` period is below three ``clk`` periods. The hclk domain
+leaves reset two ``hclk`` cycles after ``hresetn`` is released. The effects of each reset are given in the
 Resets section of the IAPETUS-SF Interface Specification.
 
 3.3 Modes
@@ -161,12 +164,17 @@ mesh budgets, or the AHB-Lite budgets for chain 2.
 
 The mesh stop sends a class 0 or class 1 message only against a credit of
 that class. A class 1 credit returns in the second cycle after the edge
-that sampled its response. While ``req_link_active`` is low the mesh stop
-sends nothing and discards every class 0 and class 1 credit it holds.
-After each rise the filter returns 32 class 0 and 4 class 1 credits
-afresh, one per cycle on each wire, and the mesh stop returns its snoop
-and completion credits (at most 15 of each). A message is accepted only
-if ``req_link_active`` was high in the cycle before. A later one is
+that sampled its response. The mesh stop acts on the link state that it
+registered at the previous edge. It may send in the first cycle after
+``req_link_active`` falls. From the second it sends nothing and discards
+every class 0 and class 1 credit it holds, until the link rises. After
+each rise the filter returns 32 class 0 and 4 class 1 credits afresh, one
+per cycle on each wire, and the mesh stop returns its snoop and completion
+credits (at most 15 of each). A message is accepted only if
+``req_link_active`` was high in one of the two cycles before the edge that
+samples it. A class 0 message on the falling edge keeps the link up, and
+one on the edge after it raises the link again until it has completed, so
+both are answered without ``LINK_EN`` being set. A later message is
 dropped and logged as a protocol error.
 
 The mesh stop must keep the snoops and completions of this home node to
@@ -218,21 +226,25 @@ while the rail is off.
 6.2 Bumps and grid
 ------------------
 
-Bumps lie on a 50 um pitch for each rail, with the ``VSS`` lattice offset
-by half a pitch. The block has the bumps listed in the table below, whose
-feed points ``make bumps-top`` writes from the floorplan into the top's
-sign-off configuration.
+The bumps of all three nets share one array of 5 x 7 sites on a 50 um
+pitch, centred on the die. A site over the strip is ``VDD`` and a site
+over the partitions ``VDD_SF``, and ``VSS`` takes every other site in a
+checkerboard and the whole row next to the strip. The block has the
+bumps listed in the table below, whose feed points ``make bumps-top``
+writes from the floorplan into the top's sign-off configuration.
 
-========== ===== ===================
+========== ===== ==================================
 Rail       Bumps Placed over
-========== ===== ===================
-``VDD_SF`` 25    The four partitions
-``VDD``    5     The north strip
-``VSS``    28    The whole die
-========== ===== ===================
+========== ===== ==================================
+``VDD_SF`` 13    The four partitions
+``VDD``    3     The north strip
+``VSS``    19    The whole die
+========== ===== ==================================
 
-``M9`` carries all three nets across the die. ``M8`` carries ``VDD`` over
-the strip and ``VDD_SF`` over the partitions, with ``VSS`` between them.
+``M9`` carries all three nets across the die at a quarter of the bump
+pitch, so that every pad has straps of each net under it. ``M8`` carries
+``VDD`` over the strip and ``VDD_SF`` over the partitions, with ``VSS``
+between them, in 2.0 um straps at a 6 um pitch.
 The static IR drop on the die is budgeted at 2.4% at the power of the
 sustained workload (3% at 1.25 times that power), 1.7% in the top and
 0.7% in a partition. The package and the bumps need a budget of their
@@ -247,6 +259,9 @@ block. The regulator must raise ``pwr_good`` only once ``VDD_SF`` is in
 regulation, and must lower it after ``pwr_sf_en`` falls, because banks off
 completes only after ``pwr_good`` has been seen low and the minimum off
 time in ``PWR_OFF_TIME`` (256 ``clk`` cycles after reset) has passed.
+Once ``pwr_sf_en`` has risen again, also after a reset of the clk domain,
+``pwr_good`` must stay high unless ``VDD_SF`` is lost, which is a loss of
+the rail (IAPETUS-SF Interface Specification, section 5.4).
 ``test_mode`` holds ``pwr_sf_en`` high.
 
 6.4 Software steps

@@ -258,8 +258,12 @@ of the data needs a bound.
 ``rst_n`` resets the clk domain and ``hresetn`` the hclk domain, and each
 is synchronized to its clock inside the block. All functional flops use a
 synchronous reset, because no scan flop in the kit (``SDFH``, ``SDFL``) has
-an asynchronous one. The bank partitions have a separate reset, driven
-synchronously by the power sequencer. A reset of one domain leaves the
+an asynchronous one. The bank partitions have a separate reset, which
+``rst_n`` asserts directly through an AND gate with the power sequencer's
+bank reset register. Its release comes from that register, which the
+synchronized reset sets while ``rst_n`` is still low, as the minimum low
+time of the Resets section of the IAPETUS-SF Interface Specification
+ensures. A reset of one domain leaves the
 other running, with the effects given in the Resets section of the
 IAPETUS-SF Interface Specification.
 
@@ -343,23 +347,30 @@ in the Power sequence section of the IAPETUS-SF Interface Specification.
 A partition's grid stops at ``M6``, with its supply pins on ``M6``. In the
 top, ``M7`` straps over each partition drop onto those pins. ``M8`` carries
 ``VDD`` over the strip and the channel below it and ``VDD_SF`` over the
-partitions, with ``VSS`` between them throughout. ``M9`` carries all three
-nets across the die. Each ``M9`` strap joins only the ``M8`` straps of its
+partitions, with ``VSS`` between them throughout, in 2.0 um straps at a
+6 um pitch. ``M9`` carries all three nets across the die in 3.0 um straps
+that repeat every 12.5 um, a quarter of the bump pitch, centred on the
+die like the bumps. Each ``M9`` strap joins only the ``M8`` straps of its
 own net, and the two rails meet nowhere. The top's straps on ``M5`` to
 ``M7`` stop at the partition edges and are on ``VDD`` in the channels, like
 the clamps and repeaters there.
 
-Bumps lie on a 50 um pitch for each rail, with ``VSS`` bumps offset by half
-a pitch. On the die of 235.5 x 319.7 um this gives the bumps listed in the
-table below. ``make bumps-top`` generates their feed points from the
-floorplan into ``signoff/iapetus_sf_bumps.toml``.
+The bumps of all three nets share one array on a 50 um pitch. On the die
+of 235.5 x 319.7 um it holds 5 x 7 sites, centred on the die. A site over
+the strip is ``VDD`` and a site over the partitions ``VDD_SF``. ``VSS``
+takes every other site in a checkerboard, phased so that the strip's
+middle site, over the tracker and the attribute macros, is ``VDD``, and
+the whole row next to the strip, where the strip's ground current joins
+the partitions'. This gives the bumps listed in the table below. ``make
+bumps-top`` generates their feed points from the floorplan into
+``signoff/iapetus_sf_bumps.toml``.
 
 ========== ===== =====================
 Rail       Bumps Placed over
 ========== ===== =====================
-``VDD_SF`` 25    The four partitions
-``VDD``    5     The strip
-``VSS``    24    The whole die
+``VDD_SF`` 13    The four partitions
+``VDD``    3     The strip
+``VSS``    19    The whole die
 ========== ===== =====================
 
 6.4 IR-drop budget

@@ -128,6 +128,11 @@ TOP_FLOW       := flow/common/setup.tcl flow/common/scan.tcl $(filter-out %/eco.
 TOP_FLOW_SDC   ?= constraints/iapetus_sf_func.sdc constraints/iapetus_sf_boundary.sdc
 TOP_GDS        := $(TOP_LAYOUT_DIR)/iapetus_sf.gds
 
+# The top's final stage, which sign-off, the own checks and the hand-off read
+TOP_FINAL       ?= $(TOP_LAYOUT_DIR)/5_final
+TOP_FINAL_GDS   ?= $(TOP_GDS)
+TOP_FINAL_SYNTH ?= $(TOP_NETLIST)
+
 # Every stage of the top reads the partition's abstract and timing views
 TOP_INPUTS     := $(TOP_FLOW) $(TOP_FLOW_SDC) $(BANK_LEF) $(BANK_LIBS)
 

@@ -8,9 +8,6 @@ set sdc_file constraints/iapetus_sf_func_1g.sdc
 # Placement
 # ----------------------------------------------------------------------
 
-# Spare cells in release 1.1's mix, placed with the logic
-lappend placement_additions grade_1g/place_spares.tcl
-
 # The bank clock gates stand at their partitions' clock pins, where the
 # tree reaches them late enough that the gate enables, which take most of
 # the cycle, have time. The trunks to the banks then run while the banks
@@ -40,11 +37,3 @@ set routed_hold_margin 3
 # part's pitch, for the south-east bank's ground, which has the fewest
 # feed points over it
 set partition_m7_pitch 3.6
-
-# ----------------------------------------------------------------------
-# Floorplan
-# ----------------------------------------------------------------------
-
-# Release 1.1's pins, so that the grade's abstract drops into the same
-# chip floorplan
-set pin_table grade_1g/iapetus_sf_pins.tcl

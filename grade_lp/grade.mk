@@ -26,7 +26,8 @@ $(BANK_RTL) $(addprefix $(GRADE_SRC)/,$(wildcard rtl/top/*.v)): $(GRADE_SRC)/rtl
 
 # Flow settings of the part over each level's own
 GRADE_BANK_SETTINGS := grade_lp/sf_bank.tcl
-GRADE_TOP_SETTINGS  := grade_lp/iapetus_sf.tcl grade_1g/iapetus_sf_pins.tcl grade_1g/place_spares.tcl eco/spares.tcl
+GRADE_TOP_SETTINGS  := grade_lp/iapetus_sf.tcl grade_1g/iapetus_sf_pins.tcl grade_1g/place_spares.tcl eco/spares.tcl \
+                       tools/timer.tcl flow/common/extract.tcl
 
 # ----------------------------------------------------------------------
 # Final layouts and sign-off inputs

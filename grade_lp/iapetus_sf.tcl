@@ -3,14 +3,6 @@
 # ----------------------------------------------------------------------
 
 # ----------------------------------------------------------------------
-# Floorplan
-# ----------------------------------------------------------------------
-
-# Release 1.1's pins, so that the abstract drops into the same chip
-# floorplan
-set pin_table grade_1g/iapetus_sf_pins.tcl
-
-# ----------------------------------------------------------------------
 # Cells
 # ----------------------------------------------------------------------
 
@@ -27,9 +19,6 @@ foreach family {A2O1A1I A2O1A1O1I AOI21 AOI211 AOI22 AOI221 AOI222 AOI31 AOI311 
 # Placement
 # ----------------------------------------------------------------------
 
-# Spare cells in release 1.1's mix, placed with the logic
-lappend placement_additions grade_1g/place_spares.tcl
-
 # Chains take the flops of one clock gate in a row. Shift paths between
 # gates' branches took 1,524 of the 2,021 hold cells (run 37).
 set scan_order_by_gate 1
@@ -37,6 +26,14 @@ set scan_order_by_gate 1
 # ----------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------
+
+# The routed layout is timed as sign-off times it, with its extractor, the
+# kit's via resistance (ohms per cut) and one input switching where a gate
+# has two on one net. The router's own extraction had read 30 ps of setup
+# slack on a path from the result select to the tracker's region fields
+# through two long wires, which sign-off timed 8.5 ps short.
+set extraction_cut_ohms {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+set timer_settings      tools/timer.tcl
 
 # Hold is repaired only on the routed layout, from extraction, with a
 # margin for the router's optimism against sign-off (4.1 ps)

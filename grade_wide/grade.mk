@@ -42,7 +42,7 @@ GRADE_BANK_SETTINGS := grade_lp/sf_bank.tcl grade_wide/sf_bank.tcl grade_wide/sf
 
 # The recovered part's partition and top are rebuilt from their own
 # settings in a folder of their own, so that the part can run beside
-# make signoff-lp. The top's final DEF must keep run 42's SHA-256.
+# make signoff-lp. The top's final DEF must keep release 1.5's SHA-256.
 LP_DIR       := $(BUILD_DIR)/lp
 LP_TOP_DIR   := $(LP_DIR)/iapetus_sf
 WIDE_TOP_DIR := $(BUILD_DIR)/top
@@ -54,7 +54,7 @@ TOP_FINAL_SYNTH := $(BUILD_DIR)/synth/iapetus_sf_lp/iapetus_sf.v
 .PHONY: lp-top
 lp-top:
 	$(MAKE) GRADE=lp BUILD_DIR=$(LP_DIR) layout-top gds-top check-clamps-top
-	sed 's#build/lp/#$(LP_DIR)/#' grade_lp/release_1.3_defs.sha256 | sha256sum -c
+	sed 's#build/lp/#$(LP_DIR)/#' grade_lp/release_1.5_defs.sha256 | sha256sum -c
 
 # Copies of the top's final stage, its parasitics and its synthesis
 $(WIDE_TOP_DIR)/5_final.odb: lp-top

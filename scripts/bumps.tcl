@@ -15,12 +15,14 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 # Bump plan
 # ----------------------------------------------------------------------
 
-# One 50 um lattice a rail. The power lattice is centred on the die and
-# has a row through the middle of the strip: bumps above the partitions
-# are VDD_SF, those above them VDD. The VSS lattice is offset by half a
-# pitch both ways over the partitions. The strip's 36 um holds a single
-# row, so its VSS bumps sit in that row, half a pitch along from VDD. A bump feeds the M9 straps of its net under its pad,
-# each at three points along the strap.
+# One 50 um array for all three nets. A site over the strip is VDD, a
+# site over the partitions VDD_SF, and VSS takes every other site in a
+# checkerboard, so that each supply site has VSS bumps beside it at one
+# pitch. The checkerboard is phased to give the strip's middle site to
+# VDD, over the tracker and the attribute macros. The row next to the
+# strip is all VSS, because the strip's ground current joins the
+# partitions' there. A bump feeds the M9 straps of its net under its
+# pad, each at three points along the strap.
 set pitch        50.0
 set pad          16.0
 set bank_master  sf_bank
@@ -53,6 +55,7 @@ set die_x0 [um [$die xMin]]
 set die_y0 [um [$die yMin]]
 set die_x1 [um [$die xMax]]
 set die_y1 [um [$die yMax]]
+set core_y1 [um [[$block getCoreArea] yMax]]
 
 set banks_top ""
 foreach inst [$block getInsts] {
@@ -63,36 +66,59 @@ foreach inst [$block getInsts] {
 if {$banks_top eq ""} { error "bumps: no $bank_master in $def_file" }
 
 # ----------------------------------------------------------------------
-# Lattices
+# Array
 # ----------------------------------------------------------------------
 
-# Sites of a lattice through (x0, y0) whose pads lie inside the die
-proc lattice {x0 y0} {
-  set half [expr {$::pad / 2}]
-  set sites {}
-  set first_x [expr {$x0 - floor(($x0 - $::die_x0 - $half) / $::pitch) * $::pitch}]
-  set first_y [expr {$y0 - floor(($y0 - $::die_y0 - $half) / $::pitch) * $::pitch}]
-  for {set x $first_x} {$x + $half <= $::die_x1} {set x [expr {$x + $::pitch}]} {
-    for {set y $first_y} {$y + $half <= $::die_y1} {set y [expr {$y + $::pitch}]} {
-      lappend sites [list $x $y]
-    }
-  }
-  return $sites
-}
+# As many columns and rows as the die holds with whole pads, centred on
+# the die. Columns and rows are numbered from the south-west site.
+set half    [expr {$pad / 2}]
+set columns [expr {int(floor(($die_x1 - $die_x0 - $pad) / $pitch)) + 1}]
+set rows    [expr {int(floor(($die_y1 - $die_y0 - $pad) / $pitch)) + 1}]
+set first_x [expr {($die_x0 + $die_x1 - ($columns - 1) * $pitch) / 2}]
+set first_y [expr {($die_y0 + $die_y1 - ($rows - 1) * $pitch) / 2}]
 
-set centre_x [expr {($die_x0 + $die_x1) / 2}]
-set strip_y  [expr {($banks_top + $die_y1) / 2}]
+# The strip row is the one whose pads lie between the channel below the
+# strip and the top of the core.
+set strip_row ""
+for {set row 0} {$row < $rows} {incr row} {
+  set y [expr {$first_y + $row * $pitch}]
+  if {$y - $half >= $banks_top && $y + $half <= $core_y1} { set strip_row $row }
+}
+if {$strip_row eq ""} { error "bumps: no row of the array has its pads inside the strip" }
+set middle_column [expr {$columns / 2}]
+
+# ----------------------------------------------------------------------
+# Assignment
+# ----------------------------------------------------------------------
 
 set bumps {}
-foreach site [lattice $centre_x $strip_y] {
-  lassign $site x y
-  dict lappend bumps [expr {$y > $banks_top ? $strip_supply : $bank_supply}] $site
+set net_at {}
+for {set column 0} {$column < $columns} {incr column} {
+  for {set row 0} {$row < $rows} {incr row} {
+    set x [expr {$first_x + $column * $pitch}]
+    set y [expr {$first_y + $row * $pitch}]
+    if {($column - $middle_column + $row - $strip_row) % 2 || $row == $strip_row - 1} {
+      set net $ground
+    } elseif {$y > $banks_top} {
+      set net $strip_supply
+    } else {
+      set net $bank_supply
+    }
+    dict lappend bumps $net [list $x $y]
+    dict set net_at $column,$row $net
+  }
 }
-set ground_sites [lattice [expr {$centre_x + $pitch / 2}] [expr {$strip_y + $pitch / 2}]]
-foreach site [lattice [expr {$centre_x + $pitch / 2}] $strip_y] {
-  if {[lindex $site 1] > $banks_top} { lappend ground_sites $site }
+
+dict for {site net} $net_at {
+  if {$net eq $ground} continue
+  lassign [split $site ,] column row
+  set beside {}
+  foreach {step_x step_y} {1 0 -1 0 0 1 0 -1} {
+    set other [expr {$column + $step_x}],[expr {$row + $step_y}]
+    if {[dict exists $net_at $other]} { lappend beside [dict get $net_at $other] }
+  }
+  if {$ground ni $beside} { error "bumps: the $net site in column $column, row $row has no $ground site beside it" }
 }
-dict set bumps $ground $ground_sites
 
 # ----------------------------------------------------------------------
 # Feed points
@@ -113,7 +139,8 @@ proc straps_of {net_name layer_name} {
 
 set lines {}
 set summary {}
-dict for {net sites} $bumps {
+foreach net [list $bank_supply $strip_supply $ground] {
+  set sites [dict get $bumps $net]
   set straps [straps_of $net $feed_layer]
   set points {}
   foreach site $sites {
@@ -121,7 +148,7 @@ dict for {net sites} $bumps {
     set fed 0
     foreach strap $straps {
       lassign $strap x0 y0 x1 y1
-      if {$x1 < $bump_x - $pad / 2 || $x0 > $bump_x + $pad / 2} continue
+      if {$x1 < $bump_x - $half || $x0 > $bump_x + $half} continue
       foreach offset $feed_offsets {
         set y [expr {$bump_y + $offset}]
         if {$y < $y0 || $y > $y1} continue
@@ -141,12 +168,13 @@ puts $handle "# [file tail $out_file]  Supply bump feed points of the top"
 puts $handle "# ----------------------------------------------------------------------"
 puts $handle ""
 puts $handle "# Generated by scripts/bumps.tcl (make bumps-top) from the floorplan."
-puts $handle "# Bumps on a 50 um lattice for each rail, VSS offset by half a pitch:"
-puts $handle "# VDD over the strip, VDD_SF over the partitions. Each bump feeds the"
-puts $handle "# M9 straps of its net under its 16 um pad."
+puts $handle [format "# One %g um array of %d x %d sites from (%.3f, %.3f): VDD over the strip," $pitch $columns $rows $first_x $first_y]
+puts $handle "# VDD_SF over the partitions, VSS on every other site and on the row"
+puts $handle [format "# next to the strip. Each bump feeds the %s straps of its net under" $feed_layer]
+puts $handle [format "# its %g um pad." $pad]
 puts $handle "# [join $summary {; }]"
 puts $handle ""
 puts $handle "\[power\]"
 puts $handle [join $lines \n]
 close $handle
-puts "bumps: [join $summary {; }], written to $out_file"
+puts "bumps: [format {%d x %d sites from (%.3f, %.3f)} $columns $rows $first_x $first_y]; [join $summary {; }], written to $out_file"

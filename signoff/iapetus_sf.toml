@@ -1,9 +1,11 @@
 # ----------------------------------------------------------------------
-# iapetus_sf.toml  Top level sign-off configuration
+# iapetus_sf.toml  Top level sign-off of release 1.1's part
 # ----------------------------------------------------------------------
 
+# Release 1.0's level and limits, on the patched sources and the top's
+# own layout
 include = ["signoff/iapetus_sf.limits.toml", "signoff/iapetus_sf_bumps.toml"]
-design  = "design.json"
+design  = "eco/design.json"
 
 [files]
 synth = "build/synth/iapetus_sf/iapetus_sf.v"
@@ -47,27 +49,27 @@ load_ff   = 5.0
 # The kit's register file models have other ports than their LEF views.
 [[macro]]
 name  = "fakeregfile_32x46"
-model = ["rtl/models/fakeregfile_32x46.v"]
+model = ["build/eco/src/rtl/models/fakeregfile_32x46.v"]
 
 [[macro]]
 name  = "fakeregfile_64x64"
-model = ["rtl/models/fakeregfile_64x64.v"]
+model = ["build/eco/src/rtl/models/fakeregfile_64x64.v"]
 
 # The partition's memories, inside its own GDS
 [[macro]]
 name  = "fakeram_256x128"
-model = ["rtl/models/fakeram_256x128.v"]
+model = ["build/eco/src/rtl/models/fakeram_256x128.v"]
 
 [[macro]]
 name  = "fakeram7_256x34"
-model = ["rtl/models/fakeram7_256x34.v"]
+model = ["build/eco/src/rtl/models/fakeram7_256x34.v"]
 
 [[macro]]
 name  = "sf_bank"
 lef   = "build/sf_bank/views/sf_bank.lef"
 gds   = "build/sf_bank/views/sf_bank.gds"
 lib   = { slow = "build/sf_bank/views/sf_bank_slow.lib", typical = "build/sf_bank/views/sf_bank_typical.lib", fast = "build/sf_bank/views/sf_bank_fast.lib" }
-model = ["rtl/bank/*.v"]
+model = ["build/eco/src/rtl/bank/*.v"]
 
 # ----------------------------------------------------------------------
 # Scan
@@ -89,7 +91,7 @@ reason = "the top's chains are stitched after the first placement, and the RTL t
 scheme = "other"
 from   = ["rst_n"]
 to     = ["u_bank0.rst_n", "u_bank1.rst_n", "u_bank2.rst_n", "u_bank3.rst_n"]
-reason = "the reset port asserts the partitions' synchronous reset through one AND gate from its first low edge; the release comes from the sequencer's bank reset register, which the synchronized reset holds, so only the assertion is asynchronous"
+reason = "the reset port asserts the partitions' synchronous reset through one AND gate from its first low edge; the release comes from the sequencer's bank reset register, which the synchronized reset sets before the port rises, because rst_n is held low for at least four clk cycles (IAPETUS-SF Interface Specification, section 7), so only the assertion is asynchronous"
 
 [[crossing]]
 scheme = "reset"

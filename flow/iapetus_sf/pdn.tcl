@@ -31,30 +31,37 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5   -pitch 10.8 -off
 # strip and the channel below it, and VDD_SF over the partitions, with
 # VSS between them throughout. Each M9 strap joins only the M8 straps of
 # its own net, so the rails meet nowhere and VSS is one net.
-# A faster grade may widen the straps over the partitions at the same
-# pitch (bank_m8_width), for the larger current of its banks.
-set m8_pitch     10.0
-set m8_width     1.6
-set m8_spacing   3.4
-if {[info exists bank_m8_width]} {
-  set m8_width   $bank_m8_width
-  set m8_spacing [format %.3f [expr {$m8_pitch / 2 - $m8_width}]]
+
+# M8 is 2.0 um wide at a 6 um pitch throughout, the widest the layer
+# allows with 1 um to its neighbour over long runs. Each row of
+# partitions has its own straps, which leaves the middle channel room
+# for a VDD and VSS pair that joins its repeaters and clamps to M9.
+set m8_pitch    6.0
+set m8_width    2.0
+set m8_spacing  1.0
+set bank_straps [expr {int(($bank_h - 3 * $m8_width) / $m8_pitch)}]
+foreach row_y [list $core_y0 $north_y] {
+  add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
+    -offset [expr {$row_y - $core_y0 + 2.0}] -number_of_straps $bank_straps -nets [list $partition_supply VSS]
 }
-set strip_bottom [expr {$strip_y0 - $channel_h - $core_y0}]
-set bank_straps  [expr {int($strip_bottom / $m8_pitch)}]
-add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset 2.0 \
-  -number_of_straps $bank_straps -nets [list $partition_supply VSS]
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
+  -offset [expr {$north_y - $channel_h - $core_y0 + 2.5}] -number_of_straps 1 -nets {VDD VSS}
 
-# The strip draws the top's whole current from one row of bumps, so its
-# M8 straps are wider and denser than over the partitions. M8 wider than
-# 1 um needs 1 um to its neighbour over long runs, which sets the pitch.
-set strip_pitch 6.0
-set strip_straps [expr {int(($core_y1 - $core_y0 - $strip_bottom) / $strip_pitch)}]
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch $strip_pitch -offset [expr {$strip_bottom + 0.5}] \
-  -number_of_straps $strip_straps -nets {VDD VSS}
+# The strip's straps go on from the northern partitions' at the same
+# pitch up to the top of the core. A gap left there took pdngen's narrow
+# repair straps, 60 nm apart, beside the snoop queue's M7 straps.
+set strip_offset [expr {$north_y - $core_y0 + 2.0 + $bank_straps * $m8_pitch}]
+set strip_straps [expr {int(($core_y1 - $core_y0 - $strip_offset - $m8_pitch / 2 - $m8_width) / $m8_pitch) + 1}]
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
+  -offset $strip_offset -number_of_straps $strip_straps -nets {VDD VSS}
 
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 12.0 -offset 2.0 \
-  -nets [list VSS VDD $partition_supply]
+# M9 repeats four times a bump pitch and is centred on the die like the
+# bump array, so every pad has VDD_SF under its middle and two straps
+# each of VDD and VSS. Three straps of 3.0 um with 1.16 um between them
+# fill the 12.5 um repeat.
+set m9_pitch [expr {$bump_pitch / 4}]
+add_pdn_stripe -grid core -layer M9 -width 3.0 -spacing 1.16 -pitch $m9_pitch \
+  -offset [expr {fmod($centre_x - $core_x0, $m9_pitch)}] -nets [list $partition_supply VDD VSS]
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

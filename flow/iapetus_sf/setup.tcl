@@ -37,6 +37,10 @@ set north_layer        M5
 set west_layer         M4
 set pin_pitch_tracks   4
 
+# Release 1.1's pins, so that every part's abstract drops into the same
+# chip floorplan
+set pin_table          grade_1g/iapetus_sf_pins.tcl
+
 # ----------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------
@@ -45,7 +49,7 @@ set tap_cell           TAPCELL_ASAP7_75t_R
 set tap_distance       25
 set partition_supply   VDD_SF
 
-# Bumps: one lattice a rail, VSS offset by half a pitch
+# Bumps: one array for all three nets
 set bump_pitch         50.0
 set bump_pad           16.0
 
@@ -65,6 +69,9 @@ set scan_chains        {{scan_in[0] scan_out[0] clk} {scan_in[1] scan_out[1] clk
 
 set place_density      0.55
 set port_buffer        BUFx4_ASAP7_75t_R
+
+# Spare cells in release 1.1's mix, placed with the logic
+lappend placement_additions grade_1g/place_spares.tcl
 
 # Clock arrival of the built tree at the slow corner, for timing before
 # it exists: at the registers, and at the bank root gates, which stand at
