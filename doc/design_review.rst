@@ -217,7 +217,8 @@ Check section of the IAPETUS-SF Implementation Plan.
      - New output ``req_link_active``, low during the clk domain's reset and
        while ``CTRL.LINK_EN`` is 0 once the tracker has drained. While it
        is low the mesh stop sends nothing and discards its credits, and
-       after each rise all credits are returned afresh. A BIST start needs
+       after each rise the credits are returned afresh as the Interface
+       Specification, section 2.2, states. A BIST start needs
        the link low for at least 2 cycles, an empty tracker and no bank
        access in flight.
      - ``test=credits`` (messages on a down link, credits after the

@@ -168,9 +168,10 @@ that sampled its response. The mesh stop acts on the link state that it
 registered at the previous edge. It may send in the first cycle after
 ``req_link_active`` falls. From the second it sends nothing and discards
 every class 0 and class 1 credit it holds, until the link rises. After
-each rise the filter returns 32 class 0 and 4 class 1 credits afresh, one
-per cycle on each wire, and the mesh stop returns its snoop and completion
-credits (at most 15 of each). A message is accepted only if
+each rise the filter returns the 4 class 1 credits afresh and, while
+``LINK_EN`` is 1, a class 0 credit for each free tracker entry (all 32
+after a rise that ``LINK_EN`` causes), one per cycle on each wire, and the
+mesh stop returns its snoop and completion credits (at most 15 of each). A message is accepted only if
 ``req_link_active`` was high in one of the two cycles before the edge that
 samples it. A class 0 message on the falling edge keeps the link up, and
 one on the edge after it raises the link again until it has completed, so

@@ -188,9 +188,10 @@ empty and no class 0 message is sampled on that edge, and rises again when
 ``LINK_EN`` is set. The mesh stop acts on the link state that it registered
 at the previous edge, so it may still send in the first cycle after the
 fall. From the second cycle after the fall it sends nothing and discards
-every credit it holds. After each rise the filter returns all 36 credits
-afresh, one per cycle on each wire, and the mesh stop returns its snoop and
-completion credits.
+every credit it holds. After each rise the filter returns the 4 class 1
+credits afresh and, while ``LINK_EN`` is 1, a class 0 credit for each free
+tracker entry (all 32 after a rise that ``LINK_EN`` causes), one per cycle
+on each wire, and the mesh stop returns its snoop and completion credits.
 
 A message is accepted only if ``req_link_active`` was high in one of the
 two cycles before the edge that samples it. A class 0 message sampled on
