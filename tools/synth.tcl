@@ -67,6 +67,18 @@ if {[llength $gates] > 0} {
 }
 puts "synth.tcl: [llength $gates] clock gates held"
 
+# Each partition output keeps its own clamp gate. Left free, synthesis
+# joins a clamp's AND with the logic behind it, and the partition's pin
+# then drives that logic while the partition is off. Holding the clamped
+# nets keeps each AND whole, and holding the first clamp's enable net
+# keeps the OR out of the scan outputs' gates. The other clamps' enables
+# are equal to it and join it, so all clamps share one enable.
+set clamped [get_nets -quiet {u_clamp*.clamped* u_clamp0.open_clamp}]
+if {[llength $clamped] > 0} {
+  set_dont_touch $clamped
+}
+puts "synth.tcl: [llength $clamped] clamp nets held"
+
 # ----------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------
