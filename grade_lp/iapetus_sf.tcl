@@ -56,13 +56,3 @@ set recover_setup_margin  20
 # 27 ps above sign-off (median 12 ps below), and flat timing about 10 ps
 # below the router.
 set threshold_recovery_margin 30
-
-# ----------------------------------------------------------------------
-# Clock tree
-# ----------------------------------------------------------------------
-
-# A boundary delay buffer keeps its clock pins' slew within 90 ps at the
-# slow corner. A BUFx2 ahead of 26 result registers gave 130 ps there and
-# 80 ps at the typical corner, over sign-off's 60 ps (run 40). Typical
-# slews came out at 0.61 times the slow ones.
-set boundary_clock_max_slew 90

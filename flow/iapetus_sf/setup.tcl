@@ -100,6 +100,13 @@ set boundary_clock_step      12
 set boundary_insertion_scale 1.06
 set boundary_delay_cells     {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
 
+# A boundary delay buffer keeps its clock pins' slew within 90 ps at the
+# slow corner, so that they stay under sign-off's 60 ps at the typical
+# one, where slews come out at about 0.61 times the slow ones. A BUFx2
+# ahead of 26 to 33 result registers gave 130 ps slow and 80 to 94 ps
+# typical.
+set boundary_clock_max_slew  90
+
 set hold_margin        10
 set setup_margin       0
 
