@@ -3,8 +3,9 @@
 # ----------------------------------------------------------------------
 
 # Run by OpenROAD from the router's ECO stage (extract_routed in
-# setup.tcl), with the stage's DEF and LEF views, the via resistance in
-# ohms by cut layer and the rules file in the environment.
+# setup.tcl) and from the own checks (scripts/own/own.mk), with the DEF
+# and LEF views, the via resistance in ohms by cut layer and the rules
+# file in the environment.
 
 foreach lef $::env(EXTRACT_LEFS) {
   read_lef $lef

@@ -49,15 +49,50 @@ rename sdc_set_disable_timing set_disable_timing
 # ----------------------------------------------------------------------
 
 # A net left without parasitics would be timed as a bare pin. Tie cells
-# drive nothing that the extraction sees, so a few are allowed. The open
-# outputs of the spare cells drive no net at all and are counted apart.
+# drive nothing that the extraction sees, so a few are allowed. Drivers
+# that load nothing have no wire to extract and are counted apart: the
+# open outputs of the spare cells, unused outputs of other cells and
+# input ports that nothing reads.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   give_up "no parasitic annotation report"
 }
-set spare_outputs [regexp -all -line {^\s*spare_\d+_\w+/\w+\s*$} $annotation]
-set unannotated [expr {$unannotated - $spare_outputs}]
+proc loads_nothing {name} {
+  set pattern [string map {[ \[ ] \]} $name]
+  if {[string first / $name] < 0} {
+    # A port's net bears its name
+    if {[llength [get_ports -quiet $pattern]] != 1} { give_up "unannotated driver $name not found" }
+    set net [get_nets -quiet $pattern]
+  } else {
+    set pin [get_pins -quiet $pattern]
+    if {[llength $pin] != 1} { give_up "unannotated driver $name not found" }
+    set net [get_nets -quiet -of_objects $pin]
+  }
+  if {$net eq ""} { return 1 }
+  expr {![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        && ![llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}
+}
+set spare_outputs 0
+set open_drivers  0
+set listed        0
+set in_list 0
+foreach line [split $annotation \n] {
+  if {[regexp {^Found \d+ unannotated drivers} $line]} { set in_list 1; continue }
+  if {[regexp {^Found } $line]} { set in_list 0 }
+  if {!$in_list} continue
+  set name [string trim $line]
+  if {$name eq ""} continue
+  incr listed
+  if {[regexp {^spare_\d+_\w+/\w+$} $name]} {
+    incr spare_outputs
+  } elseif {[loads_nothing $name]} {
+    incr open_drivers
+  }
+}
+if {$listed != $unannotated} { give_up "the annotation report lists $listed of $unannotated drivers" }
+set unannotated [expr {$unannotated - $spare_outputs - $open_drivers}]
 puts "FIGURE flat_spare_outputs_$mode $spare_outputs"
+puts "FIGURE flat_open_drivers_$mode $open_drivers"
 puts "FIGURE flat_unannotated_drivers_$mode $unannotated"
 if {$unannotated > 20} { give_up "$unannotated drivers have no parasitics" }
 

@@ -23,7 +23,8 @@ set limit $::env(OWN_LIMIT_PCT)
 # value, so a cell with a pin at X and a pin that switches may hide
 # switching. At full load this can only lower the figure, and the share
 # is then an upper bound. At idle it would lower the share, so the idle
-# run must have no such cell.
+# run must have no such cell. A scan flop's scan input at X counts only
+# where its scan enable leaves 0, since the flop ignores it otherwise.
 proc read_run {name saif scope} {
   set depth [llength [split $scope /]]
   set input [open $saif r]
@@ -50,6 +51,8 @@ proc read_run {name saif scope} {
       lappend parents 0
       set unknown 0
       set switching 0
+      set scan_unknown 0
+      set scan_held 0
       continue
     }
     if {$line eq "(NET"} {
@@ -62,6 +65,8 @@ proc read_run {name saif scope} {
         continue
       }
       if {![llength $stack]} continue
+      # A scan input at X is masked while the scan enable stays at 0
+      if {$scan_unknown && !$scan_held} { set unknown 1 }
       if {![lindex $parents end] && $unknown && $switching} {
         set level [lindex $stack $depth]
         if {![regexp {^u_bank\d+$} $level]} { set level top }
@@ -73,11 +78,16 @@ proc read_run {name saif scope} {
       continue
     }
     if {!$in_list} continue
-    if {![regexp {^\((\S+)\s+\(T0 \d+\)\s*\(T1 \d+\)\s*\(TX (\d+)\)\s*\(TC (\d+)\)} $line -> net x toggles]} {
+    if {![regexp {^\((\S+)\s+\(T0 \d+\)\s*\(T1 (\d+)\)\s*\(TX (\d+)\)\s*\(TC (\d+)\)} $line -> net high x toggles]} {
       close $input
       give_up "$saif: unparsed line: $line"
     }
-    if {$x > 0} { set unknown 1 }
+    if {$net eq "SE" && $high == 0 && $x == 0 && $toggles == 0} { set scan_held 1 }
+    if {$net eq "SI"} {
+      if {$x > 0} { set scan_unknown 1 }
+    } elseif {$x > 0} {
+      set unknown 1
+    }
     if {$toggles > 0} { set switching 1 }
     if {$net eq "clk" && [join $stack /] eq $scope} { set clock_toggles $toggles }
   }

@@ -105,15 +105,23 @@ $(OWN_DIR)/sta/iapetus_sf.v: scripts/own/netlist_copy.tcl own-always
 # Parasitics
 # ----------------------------------------------------------------------
 
-own_extract = env OWN_DEF=$(1) OWN_LEFS='$(2)' OWN_SPEF=$@ \
-                $(call layout,scripts/own/extract.tcl,$(basename $@).log) > $(basename $@).out 2>&1 \
+# Each level is extracted as sign-off extracts it: by OpenROAD, from the
+# final DEF, with the kit's via resistance in ohms by cut layer, which the
+# technology LEF leaves out. The router's own extractor spreads a long
+# segment's coupling along the wire, and read a path of the recovered
+# top on the denser grid about 40 ps slower than sign-off did.
+OWN_CUT_OHMS := V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
+
+own_extract = env EXTRACT_DEF=$(1) EXTRACT_LEFS='$(2)' EXTRACT_SPEF=$@ EXTRACT_CUTS='$(OWN_CUT_OHMS)' \
+                EXTRACT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+                openroad -no_splash -no_init -threads 1 -exit flow/common/extract.tcl > $(basename $@).out 2>&1 \
                 || { $(call own_lines,$(basename $@).out); exit 1; }
 
-$(OWN_DIR)/spef/sf_bank.spef: scripts/own/extract.tcl own-always
+$(OWN_DIR)/spef/sf_bank.spef: flow/common/extract.tcl own-always
 	@mkdir -p $(@D)
 	@$(call own_extract,$(OWN_BANK_DEF),$(SYNTH_LEFS))
 
-$(OWN_DIR)/spef/iapetus_sf.spef: scripts/own/extract.tcl own-always
+$(OWN_DIR)/spef/iapetus_sf.spef: flow/common/extract.tcl own-always
 	@mkdir -p $(@D)
 	@$(call own_extract,$(OWN_TOP_DEF),$(SYNTH_LEFS) $(BANK_LEF))
 
