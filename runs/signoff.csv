@@ -1,64 +1,64 @@
 name,figure,value
 iapetus_sf,bench_lookups_per_kcycle,941
 iapetus_sf,bench_uncontended_latency_cycles,8
-iapetus_sf,cell_area_um2,4455.02
+iapetus_sf,cell_area_um2,4559.6
 iapetus_sf,core_area_um2,43012.3
 iapetus_sf,die_area_um2,75282.7
 iapetus_sf,excepted_endpoints,384
 iapetus_sf,exceptions,14
-iapetus_sf,hold_slack_ns,0.01287
+iapetus_sf,hold_slack_ns,0.01264
 iapetus_sf,max_delays_ns,1.176
 iapetus_sf,period_ns,1.176
-iapetus_sf,power_mw,139.428
-iapetus_sf,setup_slack_ns,0.052101
-iapetus_sf,synth_cells,22358
-iapetus_sf,timed_endpoints,34931
-iapetus_sf,wire_length_um,253814
+iapetus_sf,power_mw,139.566
+iapetus_sf,setup_slack_ns,0.078087
+iapetus_sf,synth_cells,22111
+iapetus_sf,timed_endpoints,34913
+iapetus_sf,wire_length_um,254224
 iapetus_sf_1g,bench_lookups_per_kcycle,943
 iapetus_sf_1g,bench_uncontended_latency_cycles,8
-iapetus_sf_1g,cell_area_um2,4564.81
+iapetus_sf_1g,cell_area_um2,4590.89
 iapetus_sf_1g,core_area_um2,43012.3
 iapetus_sf_1g,die_area_um2,75282.7
 iapetus_sf_1g,excepted_endpoints,384
 iapetus_sf_1g,exceptions,14
-iapetus_sf_1g,hold_slack_ns,0.008936
+iapetus_sf_1g,hold_slack_ns,0.008643
 iapetus_sf_1g,max_delays_ns,1
 iapetus_sf_1g,period_ns,1
-iapetus_sf_1g,power_mw,160.141
-iapetus_sf_1g,setup_slack_ns,0.056332
-iapetus_sf_1g,synth_cells,22353
-iapetus_sf_1g,timed_endpoints,34931
-iapetus_sf_1g,wire_length_um,256679
+iapetus_sf_1g,power_mw,159.625
+iapetus_sf_1g,setup_slack_ns,0.065894
+iapetus_sf_1g,synth_cells,22536
+iapetus_sf_1g,timed_endpoints,34913
+iapetus_sf_1g,wire_length_um,254779
 iapetus_sf_lp,bench_lookups_per_kcycle,941
 iapetus_sf_lp,bench_uncontended_latency_cycles,8
-iapetus_sf_lp,cell_area_um2,4203.11
+iapetus_sf_lp,cell_area_um2,4247.52
 iapetus_sf_lp,core_area_um2,43012.3
 iapetus_sf_lp,die_area_um2,75282.7
 iapetus_sf_lp,excepted_endpoints,384
 iapetus_sf_lp,exceptions,14
-iapetus_sf_lp,hold_slack_ns,0.007976
+iapetus_sf_lp,hold_slack_ns,0.007933
 iapetus_sf_lp,max_delays_ns,1.176
 iapetus_sf_lp,period_ns,1.176
-iapetus_sf_lp,power_mw,108.861
-iapetus_sf_lp,setup_slack_ns,0.016189
-iapetus_sf_lp,synth_cells,22194
-iapetus_sf_lp,timed_endpoints,34931
-iapetus_sf_lp,wire_length_um,271348
+iapetus_sf_lp,power_mw,108.133
+iapetus_sf_lp,setup_slack_ns,0.030067
+iapetus_sf_lp,synth_cells,22385
+iapetus_sf_lp,timed_endpoints,34913
+iapetus_sf_lp,wire_length_um,275061
 iapetus_sf_wide,bench_lookups_per_kcycle,941
 iapetus_sf_wide,bench_uncontended_latency_cycles,8
-iapetus_sf_wide,cell_area_um2,4203.11
+iapetus_sf_wide,cell_area_um2,4247.52
 iapetus_sf_wide,core_area_um2,43012.3
 iapetus_sf_wide,die_area_um2,75282.7
 iapetus_sf_wide,excepted_endpoints,384
 iapetus_sf_wide,exceptions,14
-iapetus_sf_wide,hold_slack_ns,0.007976
+iapetus_sf_wide,hold_slack_ns,0.007933
 iapetus_sf_wide,max_delays_ns,1.176
 iapetus_sf_wide,period_ns,1.176
-iapetus_sf_wide,power_mw,98.114
-iapetus_sf_wide,setup_slack_ns,0.016189
-iapetus_sf_wide,synth_cells,22194
-iapetus_sf_wide,timed_endpoints,34931
-iapetus_sf_wide,wire_length_um,271348
+iapetus_sf_wide,power_mw,97.5749
+iapetus_sf_wide,setup_slack_ns,0.030067
+iapetus_sf_wide,synth_cells,22385
+iapetus_sf_wide,timed_endpoints,34913
+iapetus_sf_wide,wire_length_um,275061
 sf_bank,bench_lookups_per_kcycle,941
 sf_bank,bench_uncontended_latency_cycles,8
 sf_bank,cell_area_um2,1434.21
