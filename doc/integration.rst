@@ -20,14 +20,16 @@ cache is flushed, and the rest of the block stays on ``VDD``. Ports,
 registers and sequences are specified in the IAPETUS-SF Interface
 Specification, and this document does not repeat them.
 
-This document describes release 1.2, in two parts. The 850 MHz part is
-release 1.1 as built: release 1.0 with a functional ECO on the top (the
-``LOOKUPS`` count) and spare cells, whose partitions, pins, die and clock
-tree are release 1.0's. Sections 1 to 8 describe it. The 1 GHz part has
-the same function, outline and pins, laid out afresh, and section 9 lists
-what differs. Figures marked *hand-off run* come from ``make handoff`` and
-``make netlist-sims`` in the checkout of the release run of release 1.1
-(run 20), after its ``make signoff``. Figures marked with a run number
+This document describes release 1.5, in four parts with one function,
+outline and set of pins: release 1.1's function with the mends of
+release 1.5, and on every top one bump array and grid. Sections 1 to 8
+describe release 1.1's 850 MHz part: release 1.0's partitions and a top
+laid out from the patched sources in release 1.0's floorplan and pins.
+Sections 9, 10 and 11 list what differs in the 1 GHz part, the recovered
+850 MHz part, which new chip integrations take, and its 256x256
+derivative. Figures marked *hand-off run* come from ``make handoff`` and
+``make netlist-sims`` in the checkout of the release run of release 1.5
+(run 51), after its ``make signoff``. Figures marked with a run number
 come from that run in the IAPETUS-SF Run Records.
 
 2 Pins and Abutment
@@ -52,7 +54,7 @@ whole outline. Nothing may be routed over the block, because its grid
 fills ``M8`` and ``M9``.
 
 The supply pins are the ``M9`` straps, which run north to south across
-the die. The abstract holds 19 straps of ``VDD``, 19 of ``VDD_SF`` and 20
+the die. The abstract holds 18 straps of ``VDD``, 19 of ``VDD_SF`` and 18
 of ``VSS`` (hand-off run). The bumps land on them (section 6.2).
 
 3 Clocks, Resets and Modes
@@ -78,17 +80,17 @@ read-back with the functional constraints and the hand-off SPEF). A
 register's arrival is the mean of its early and late arrival with the 5%
 derates. Insertion runs from the earliest early arrival to the latest late
 arrival, and the spread is that of the mean arrivals. The mesh ports have
-215 such registers and the AHB-Lite ports 58.
+224 such registers and the AHB-Lite ports 58.
 
 ======== ======== ======= ============== ============= =============
 Ports    Clock    Corner  Insertion (ps) Mean (ps)     Spread (ps)
 ======== ======== ======= ============== ============= =============
-Mesh     ``clk``  slow    255.1 to 391.4 350.7         85.7
-Mesh     ``clk``  typical 179.9 to 276.4 248.0         61.8
-Mesh     ``clk``  fast    138.0 to 211.9 190.5         48.0
-AHB-Lite ``hclk`` slow    57.1 to 70.5   63.7          1.0
-AHB-Lite ``hclk`` typical 40.2 to 49.4   44.7          0.9
-AHB-Lite ``hclk`` fast    31.0 to 37.9   34.4          0.9
+Mesh     ``clk``  slow    223.2 to 374.5 323.0         105.2
+Mesh     ``clk``  typical 156.6 to 260.1 227.8         72.6
+Mesh     ``clk``  fast    118.9 to 199.6 174.0         57.5
+AHB-Lite ``hclk`` slow    57.2 to 70.9   63.9          1.2
+AHB-Lite ``hclk`` typical 40.2 to 49.8   44.8          1.3
+AHB-Lite ``hclk`` fast    31.0 to 38.4   34.4          1.3
 ======== ======== ======= ============== ============= =============
 
 The mesh stop can balance its own registers against the mean arrival. The
@@ -246,6 +248,7 @@ Rail       Bumps Placed over
 pitch, so that every pad has straps of each net under it. ``M8`` carries
 ``VDD`` over the strip and ``VDD_SF`` over the partitions, with ``VSS``
 between them, in 2.0 um straps at a 6 um pitch.
+
 The static IR drop on the die is budgeted at 2.4% at the power of the
 sustained workload (3% at 1.25 times that power), 1.7% in the top and
 0.7% in a partition. The package and the bumps need a budget of their
@@ -308,12 +311,12 @@ views only, so every figure in it is an estimate.
 ============================================= ============= =============================================
 Figure                                        Value         Run
 ============================================= ============= =============================================
-Partition at the sustained workload           29.38 mW      Run 20, sign-off of ``sf_bank``
-Block at the sustained workload               139.5 mW      Run 20, sign-off of ``iapetus_sf``
-Idle standard-cell power against full load    7.1%          Run 20, ``make own-power``
-Static IR drop in a partition                 0.30%         Run 20, sign-off of ``sf_bank``
-Static IR drop at the top on ``VDD``, ``VSS`` 1.45%, 1.56%  Run 20, sign-off of ``iapetus_sf``
-Static IR drop of ``VDD_SF`` at the top       1.39%         Run 20, sign-off of ``iapetus_sf``
+Partition at the sustained workload           29.38 mW      Run 51, sign-off of ``sf_bank``
+Block at the sustained workload               139.6 mW      Run 51, sign-off of ``iapetus_sf``
+Idle standard-cell power against full load    7.3%          Run 51, ``make own-power``
+Static IR drop in a partition                 0.30%         Run 51, sign-off of ``sf_bank``
+Static IR drop at the top on ``VDD``, ``VSS`` 1.60%, 1.65%  Run 51, sign-off of ``iapetus_sf``
+Static IR drop of ``VDD_SF`` at the top       1.11%         Run 51, sign-off of ``iapetus_sf``
 ============================================= ============= =============================================
 
 The block's figure counts each partition at its own run's power. Idle
@@ -334,7 +337,7 @@ table below with their lengths (hand-off run, scan shift simulation).
 ============== =============================================== ========================== ==========
 Chains         Ports                                           Registers                  Flops each
 ============== =============================================== ========================== ==========
-0, 1           ``scan_in[1:0]``, ``scan_out[1:0]``             Top, ``clk`` domain        2743
+0, 1           ``scan_in[1:0]``, ``scan_out[1:0]``             Top, ``clk`` domain        2741, 2742
 2              ``scan_in[2]``, ``scan_out[2]``                 Top, ``hclk`` domain       71
 3 + 2k, 4 + 2k ``scan_in[4+2k:3+2k]``, ``scan_out[4+2k:3+2k]`` Bank k, through its clamps 802
 ============== =============================================== ========================== ==========
@@ -450,7 +453,7 @@ Sign-off's own figures, from its own extraction, stand for the limits.
 ============== ========== ============= ========== ========= ============ =========
 Level          Setup slow Setup typical Setup fast Hold slow Hold typical Hold fast
 ============== ========== ============= ========== ========= ============ =========
-``iapetus_sf`` +41.2 ps   +274.1 ps     +344.6 ps  +31.1 ps  +21.4 ps     +12.9 ps
+``iapetus_sf`` +65.2 ps   +295.2 ps     +359.9 ps  +24.6 ps  +18.2 ps     +13.0 ps
 ``sf_bank``    +135.7 ps  +442.1 ps     +537.1 ps  +35.9 ps  +24.7 ps     +16.4 ps
 ============== ========== ============= ========== ========= ============ =========
 
@@ -479,7 +482,7 @@ inverter. The runs are listed in the table below.
      - The same through all eleven chains of the block, with no drop of
        ``pwr_sf_en`` while shifting.
      - ``iapetus_sf.v``, ``sf_bank.v``
-     - PASS, 78,612 bits checked
+     - PASS, 78,582 bits checked
    * - ``reset-bank``
      - No control output of a partition is unknown after reset, from
        unknown flops.
@@ -505,81 +508,43 @@ The rail run drives each partition's outputs unknown while its rail is
 off, which the RTL inside the rail model does and a netlist without
 supply pins cannot. Registers that the reset does not clear, and registers
 between a loss of the rail and the following reset, are counted and not
-judged (0 and 166 in the hand-off run).
+judged (114 and 174 in the hand-off run). The first count depends on
+the random start of the registers that no reset clears.
 
 8.4 Spare cells
 ---------------
 
-Release 1.1's ECO stage places 32 clusters of spare cells over the rows of
-the strip and of the two horizontal channels, for later changes in metal
-alone. The central channel has no row wide enough for a cluster. Each
-cluster holds one cell of each kind in the table below and two
-``TIELOx1_ASAP7_75t_R`` cells that tie every input low, the flop's clock,
-scan input and scan enable included, so that no spare joins a clock tree
-or a scan chain. The outputs are left open. The kit has no multiplexer
-cell, so ``AO22x1`` with the cluster's inverter stands for one. The
-combinational spares and the ties are marked do-not-touch in the database.
+Each top's placement adds clusters of spare cells for later changes in
+metal alone, one cell for each 100 logic cells: 28 clusters in every
+part. Candidate places lie on every fourth row, clear of the partitions
+and macros, and each cluster takes the candidate farthest from those
+already taken, so the clusters spread over the strip and the channels.
+They are placed before the clock tree, as ``spare_NN_KIND`` instances,
+so their places are those of the hand-off DEF. Each cluster holds one
+cell of each kind in the table below and two ``TIELOx1_ASAP7_75t_R``
+cells that tie every input low, the flop's clock, scan input and scan
+enable included, so that no spare joins a clock tree or a scan chain.
+The outputs are left open. The kit has no multiplexer cell, so
+``AO22x1`` with the cluster's inverter stands for one.
 
 ============ ======================= ============ ==========
 Kind         Cell                    In a cluster In the top
 ============ ======================= ============ ==========
-Inverter     ``INVx2_ASAP7_75t_R``   1            32
-NAND         ``NAND2x1_ASAP7_75t_R`` 1            32
-NOR          ``NOR2x1_ASAP7_75t_R``  1            32
-AOI          ``AOI21x1_ASAP7_75t_R`` 1            32
-OAI          ``OAI21x1_ASAP7_75t_R`` 1            32
-AOI          ``AOI22x1_ASAP7_75t_R`` 1            32
-OAI          ``OAI22x1_ASAP7_75t_R`` 1            32
-Multiplexer  ``AO22x1_ASAP7_75t_R``  1            32
-Scan flop    ``SDFHx1_ASAP7_75t_R``  1            32
-Tie low      ``TIELOx1_ASAP7_75t_R`` 2            64
+Inverter     ``INVx2_ASAP7_75t_R``   1            28
+NAND         ``NAND2x1_ASAP7_75t_R`` 1            28
+NOR          ``NOR2x1_ASAP7_75t_R``  1            28
+AOI          ``AOI21x1_ASAP7_75t_R`` 1            28
+OAI          ``OAI21x1_ASAP7_75t_R`` 1            28
+AOI          ``AOI22x1_ASAP7_75t_R`` 1            28
+OAI          ``OAI22x1_ASAP7_75t_R`` 1            28
+Multiplexer  ``AO22x1_ASAP7_75t_R``  1            28
+Scan flop    ``SDFHx1_ASAP7_75t_R``  1            28
+Tie low      ``TIELOx1_ASAP7_75t_R`` 2            56
 ============ ======================= ============ ==========
 
-The 288 spares are 1.0% of the top's 28,378 logic cells. Their leakage is
-0.31 uW at SS, under 0.1% of the top's standard-cell leakage, and the idle
-power check gives 7.1% with them, as release 1.0 did (run 20). The
-clusters are named ``spare_NN_KIND`` and lie at the places in the table
-below, each given as the centre of its cells and their spread. The table
-is printed by ``eco/spare_table.py`` from the spare report of the ECO
-stage (``build/eco/iapetus_sf/reports/6_eco_spares.rpt``), which lists
-every cell.
-
-======= ======== ======== ============
-Cluster x (um)   y (um)   Spread (um) 
-======= ======== ======== ============
- 1           5.2    137.7   1.1 x  0.8
- 2         229.2    317.9   1.6 x  0.5
- 3         189.2    137.7   1.1 x  0.8
- 4          45.2    317.9   1.5 x  0.5
- 5         137.1    278.7   2.1 x  1.4
- 6          97.2    137.7   1.1 x  0.8
- 7           5.1    278.4   1.3 x  1.4
- 8         193.2    278.6   1.6 x  1.1
- 9         101.2    317.8   1.6 x  0.5
-10         165.2    317.9   1.6 x  0.5
-11          73.2    278.6   1.1 x  0.8
-12          49.2    137.7   1.1 x  0.8
-13         141.4    137.6   2.6 x  1.1
-14         229.2    137.7   1.1 x  0.8
-15           5.2    317.9   1.6 x  0.5
-16         229.2    281.8   1.1 x  0.8
-17          37.4    285.0   2.0 x  1.6
-18         105.1    285.0   1.8 x  1.9
-19         133.0    314.4   2.3 x  1.3
-20         197.2    314.8   1.1 x  0.8
-21         165.1    285.1   1.4 x  1.1
-22          72.9    314.6   2.7 x  2.4
-23         165.2    137.7   1.1 x  0.8
-24          73.3    137.7   1.1 x  0.8
-25         122.8    296.4   1.9 x  1.4
-26          25.2    314.8   1.1 x  0.8
-27         211.2    290.7   1.1 x  0.8
-28          25.2    137.7   1.1 x  0.8
-29         116.9    137.6   1.8 x  1.1
-30         209.2    137.7   1.1 x  0.8
-31          53.0    278.6   2.1 x  1.6
-32         215.2    309.1   1.1 x  0.8
-======= ======== ======== ============
+The 308 cells take 37.6 um2, and their leakage is 0.3 uW at SS (the
+breakdown script on run 50's top), under 0.2% of the top's standard-cell
+leakage.
 
 9 The 1 GHz Part
 ================
@@ -591,26 +556,26 @@ The 1 GHz part (``iapetus_sf_1g`` and ``sf_bank_1g``) is the same block
 with release 1.1's function at a 1000 ps ``clk``, on the same die, the
 same partition outline and the same pins. Its top abstract has release
 1.1's outline and all 335 of its pins in place (``make handoff-1g``,
-run 33). The items that differ for the chip are listed in the
+run 51). The items that differ for the chip are listed in the
 table below, with the 850 MHz part's figures beside them.
 
 =========================================== ====================== ======================
-Item                                        850 MHz (run 20)       1 GHz (run 33)
+Item                                        850 MHz (run 51)       1 GHz (run 51)
 =========================================== ====================== ======================
 ``clk`` period at SS                        1176 ps                1000 ps
 Mesh budgets, input and output              470 ps, 530 ps         400 ps, 451 ps
 Crossing and reset bound                    1176 ps                1000 ps
-Workload power, top with partitions         139.5 mW               160.1 mW
-Partition power at its workload             29.4 mW                33.5 mW
-Idle standard-cell power, share of load     7.1%                   7.1%    
-Static drop at the top, VSS                 1.56%                  1.57%
-Static drop at the top, VDD                 1.45%                  1.31%
-Static drop at the top, VDD_SF              1.39%                  1.43%
-Static drop in a partition                  0.30%                  0.45%
-Setup slack at SS, top and partition        +51 ps, +149 ps        +56.3 ps, +97.7 ps
-Hold slack, top and partition               +12.9 ps, +15.8 ps     +8.9 ps, +7.9 ps
-SLVT share of cells, top and partition      4.3%, 0.04%            11.5%, 0.5%
-Spare cells                                 352 in 32 clusters     319 in 29 clusters
+Workload power, top with partitions         139.6 mW               159.6 mW
+Partition power at its workload             29.4 mW                33.4 mW
+Idle standard-cell power, share of load     7.3%                   7.3%
+Static drop at the top, VSS                 1.65%                  1.65%
+Static drop at the top, VDD                 1.60%                  1.52%
+Static drop at the top, VDD_SF              1.11%                  1.15%
+Static drop in a partition                  0.30%                  0.44%
+Setup slack at SS, top and partition        +78.1 ps, +148.8 ps    +65.9 ps, +97.7 ps
+Hold slack, top and partition               +12.6 ps, +15.8 ps     +8.6 ps, +7.9 ps
+SLVT share of cells, top and partition      7.3%, 0.04%            21.5%, 0.5%
+Spare cells                                 308 in 28 clusters     308 in 28 clusters
 =========================================== ====================== ======================
 
 The 1 GHz part's bank clock gates take only the registered in-flight
@@ -638,20 +603,15 @@ stopped.
 The chip's package sees the same bumps on the same rails. The top's grid
 adds ``M7`` straps over the three register files and doubles (3.6 um for
 10.8 um) the ``M7`` straps that drop onto each partition's ``M6`` supply
-pins. ``M8``, ``M9`` and the supply pins of the abstract are release
-1.1's. The drops above are at the workload's power, against the top's
+pins. ``M8``, ``M9``, the bumps and the supply pins of the abstract are
+those of every part (section 6.2). The drops above are at the workload's power, against the top's
 1.7% and the partition's 0.7% share of the 2.4% that the specification's
 3% at 1.25 times the workload leaves.
 
 9.4 Spare cells
 ---------------
 
-The 1 GHz top holds spare cells in release 1.1's mix (section 8.4), 1% of
-its logic cells at placement: 29 clusters of one inverter, NAND2, NOR2,
-AOI21, OAI21, AOI22, OAI22, AO22 (as a multiplexer) and scan flop, each
-with two low ties. They were placed with the logic, before the clock tree,
-as ``spare_NN_*`` instances, so their places are those of the hand-off
-DEF. Inputs are tied low and outputs are open, as in the 850 MHz part.
+The 1 GHz top holds 28 spare clusters, placed as section 8.4 describes.
 
 10 The Recovered 850 MHz Part
 =============================
@@ -663,25 +623,28 @@ The recovered part (``iapetus_sf_lp`` and ``sf_bank_lp``) is release
 1.1's function at 850 MHz, laid out afresh for power and area on the
 same die, partition outline and pins. It is the layout that new chip
 integrations take. Chips that already carry release 1.1's layout keep
-it, and it stays buildable and signed off. Its top abstract has release
+it; it is rebuilt from the commit of its release run, and release 1.5's
+850 MHz part of sections 1 to 8 is a new top with the same pins. Its top
+abstract has release
 1.1's outline and all 335 pins in place (``make handoff-lp``). The items
 that differ for the chip are listed in the table below, from the release
-run (IAPETUS-SF run records, run 42).
+run (IAPETUS-SF run records, run 51), and the leakage from the breakdown
+script on run 50's tops and on runs 34 and 42's partitions.
 
 =========================================== ====================== ======================
-Item                                        Release 1.1 (run 20)   Recovered (run 42)
+Item                                        Release 1.1's part     Recovered
 =========================================== ====================== ======================
-Workload power, top with partitions         139.4 mW               108.9 mW
-Partition power at its workload             29.4 mW                21.8 mW
-Idle standard-cell power, share of load     1.136 mW, 7.1%         1.112 mW, 6.7%
-Standard-cell leakage at SS, top            217 uW                 158 uW
+Workload power, top with partitions         139.6 mW               108.1 mW
+Partition power at its workload             29.4 mW                21.6 mW
+Idle standard-cell power, share of load     1.173 mW, 7.3%         1.046 mW, 6.4%
+Standard-cell leakage at SS, top            287 uW                 188 uW
 Standard-cell leakage at SS, partition      17.8 uW                16.0 uW
-Static drop at the top, VSS / VDD / VDD_SF  1.56%, 1.45%, 1.39%    1.16%, 1.44%, 1.03%
+Static drop at the top, VSS / VDD / VDD_SF  1.65%, 1.60%, 1.11%    1.65%, 1.58%, 0.82%
 Static drop in a partition                  0.30%                  0.34%
-Setup slack at SS, top and partition        +51 ps, +149 ps        +16.2 ps, +78.6 ps
-Hold slack, top and partition               +12.9 ps, +15.8 ps     +8.0 ps, +15.5 ps
-SLVT share of cells, top and partition      4.3%, 0.04%            3.0%, 0.04%
-Spare cells                                 352 in 32 clusters     308 in 28 clusters
+Setup slack at SS, top and partition        +78.1 ps, +148.8 ps    +30.1 ps, +78.6 ps
+Hold slack, top and partition               +12.6 ps, +15.8 ps     +7.9 ps, +15.5 ps
+SLVT share of cells, top and partition      7.3%, 0.04%            4.0%, 0.04%
+Spare cells                                 308 in 28 clusters     308 in 28 clusters
 =========================================== ====================== ======================
 
 Each partition macro's clock passes through a clock gate of its own,
@@ -704,9 +667,8 @@ this part times its paths into the partitions again from these views.
 10.3 Spare cells
 ----------------
 
-The recovered top holds spare cells in release 1.1's mix (section 8.4),
-1% of its logic cells at placement, placed with the logic before the
-clock tree as ``spare_NN_*`` instances, as in the 1 GHz part.
+The recovered top holds 28 spare clusters, placed as section 8.4
+describes.
 
 11 The 256x256 Derivative
 =========================
@@ -717,23 +679,23 @@ macros instead of four 256x128 macros. Its top is the recovered part's
 layout, byte for byte, so its die, abstract, pins, bumps, grid and clock
 insertion at the ports are the recovered part's (section 10). The
 partitions keep their outline, pins and ports. The items that differ for
-the chip are listed in the table below. The recovered part's figures come
-from the release run of release 1.3 (run 42), and the derivative's from
-the release run of release 1.4 (run 47), which equal run 45's. The
+the chip are listed in the table below, from the release run of release
+1.5 (run 51), and the leakage from the breakdown script on run 50's top
+and on runs 42 and 45's partitions. The
 plan's estimates stand in the IAPETUS-SF Implementation Plan, section 15
 (The 256x256 Derivative).
 
 ============================================== ===================== =====================
-Item                                           Recovered (run 42)    Derivative
+Item                                           Recovered             Derivative
 ============================================== ===================== =====================
 Macros in the block                            27                    19
 Precise macros in each partition               4 of 256x128          2 of 256x256
 March C- engines in each partition             6                     4
 Macro power for IR analysis, each partition    11.6 mW               11.6 mW
-Workload power, top with partitions            108.9 mW              98.1 mW
-Partition power at its workload                21.8 mW               19.1 mW
+Workload power, top with partitions            108.1 mW              97.6 mW
+Partition power at its workload                21.6 mW               19.0 mW
 Macro leakage, each partition (typical view)   773 uW                516 uW
-Standard-cell leakage at SS, top and partition 158 uW, 16.0 uW       158 uW, 15.3 uW
+Standard-cell leakage at SS, top and partition 188 uW, 16.0 uW       188 uW, 15.3 uW
 ============================================== ===================== =====================
 
 The memory test covers every cell of the bank macros and takes as long
@@ -755,7 +717,7 @@ paths into the partitions again from these views. ``make handoff-wide``
 writes the derivative's 27 views with their SHA-256 sums, reads back 12
 of them, runs the netlist simulations on the hand-off netlists, and
 finds the top's abstract with release 1.1's outline and 335 pins (run
-47, in the release checkout).
+51, in the release checkout).
 
 12 Open Items
 =============

@@ -45,7 +45,13 @@ the ECO stage's result, with the design area, and run 45's top row is
 the sign-off of run 42's top with run 45's partition views. Run 46
 rebuilt the derivative in a clean clone with the record compared. Run
 47 is the release run of release 1.4, at one commit, whose rows equal
-runs 20, 33, 42 and 45.
+runs 20, 33, 42 and 45. Runs 48 and 49 ran sign-off's slack or IR check
+alone on trial tops, and their figures stand in their record. Run 50's
+top rows are sign-off runs of every check but drc, recorded, and run 51
+is the release run of release 1.5, whose partition rows equal runs 20,
+33, 42 and 45. The overflow of their tops counts the entries of the
+global route's congestion report, all in the strip, which detailed
+routing cleared.
 
 ==== =============== ========================= =========== ======== ======= ======== ======== ===== ========
 Run  Level           Change                    Stage       WNS ps   TNS ps  Hold ps  Overflow DRC   Area um2
@@ -128,6 +134,21 @@ Run  Level           Change                    Stage       WNS ps   TNS ps  Hold
 47   iapetus_sf_lp   Release 1.4, recovered    sign-off    +16      0       +8       0        0     4,203
 47   sf_bank_wide    Release 1.4, derivative   sign-off    +176     0       +14      0        0     1,261
 47   iapetus_sf_wide Release 1.4, derivative   sign-off    +16      0       +8       0        0     4,203
+48   iapetus_sf      Patched sources, new grid slack       +107     0       +14
+48   iapetus_sf_1g   Patched sources, new grid slack       +63      0       +9
+48   iapetus_sf_lp   Patched sources, new grid slack       +30      0       +8
+50   iapetus_sf      Held clamps, slew bound   sign-off    +78      0       +13      111      0     4,560
+50   iapetus_sf_1g   Held clamps               sign-off    +66      0       +9       175      0     4,591
+50   iapetus_sf_lp   Held clamps               sign-off    +30      0       +8       171      0     4,248
+50   iapetus_sf_wide Recovered top, new views  sign-off    +30      0       +8       171      0     4,248
+51   sf_bank         Release 1.5, 850 MHz      sign-off    +149     0       +16      0        0     1,434
+51   iapetus_sf      Release 1.5, 850 MHz      sign-off    +78      0       +13      111      0     4,560
+51   sf_bank_1g      Release 1.5, 1 GHz        sign-off    +98      0       +8       0        0     1,469
+51   iapetus_sf_1g   Release 1.5, 1 GHz        sign-off    +66      0       +9       175      0     4,591
+51   sf_bank_lp      Release 1.5, recovered    sign-off    +79      0       +16      0        0     1,351
+51   iapetus_sf_lp   Release 1.5, recovered    sign-off    +30      0       +8       171      0     4,248
+51   sf_bank_wide    Release 1.5, derivative   sign-off    +176     0       +14      0        0     1,261
+51   iapetus_sf_wide Release 1.5, derivative   sign-off    +30      0       +8       171      0     4,248
 ==== =============== ========================= =========== ======== ======= ======== ======== ===== ========
 
 2 Records
@@ -153,49 +174,49 @@ Record                     Subject
 13_review_1_3.rst          Run 43, review of release 1.3 on run 42's layouts
 14_derivative_wide.rst     Runs 44 to 46, the 256x256 derivative
 15_release_1_4.rst         Run 47, the release run of release 1.4
+16_release_1_5.rst         Runs 48 to 51, the tops of release 1.5
 ========================== ==================================================
 
 3 Last Sign-off Runs
 ====================
 
-The verdicts of the release run of release 1.4 (run 47) are quoted
+The verdicts of the release run of release 1.5 (run 51) are quoted
 below: ``make signoff``, ``make signoff-1g``, ``make signoff-lp`` and
 ``make signoff-wide``, each with ``SIGNOFF_FLAGS=--release``, side by
-side in one clean clone of commit 531783f beside the locked limits, with
-an empty build folder and an empty HOME (the record of run 47 gives the
+side in one clean clone of commit 411f81a beside the locked limits, with
+an empty build folder and an empty HOME (the record of run 51 gives the
 order and the hand-offs).
 
 ::
 
     signoff run -j 4 signoff/sf_bank.toml --release --out build/signoff/sf_bank
     PASS  lock         3 of 3 items passed, 0 s
-    PASS  drc          3 of 3 items passed, 1952 s
+    PASS  drc          3 of 3 items passed, 653 s
             note: the deck ran on 36 of the die's 168 windows; --seed draws others
     PASS  goals        2 of 2 items passed, 0 s
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS sf_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    signoff run -j 4 signoff/iapetus_sf_eco.toml --release --out build/signoff/iapetus_sf
+    signoff run -j 4 signoff/iapetus_sf.toml --release --out build/signoff/iapetus_sf
     PASS  lock         3 of 3 items passed, 0 s
-    PASS  frozen       7 of 7 items passed, 218 s
-    PASS  drc          3 of 3 items passed, 4653 s
+    PASS  drc          3 of 3 items passed, 2176 s
             note: the deck ran on 154 of the die's 768 windows; --seed draws others
     PASS  levels       1 of 1 items passed, 0 s
-    PASS  goals        6 of 6 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
     PASS  record       17 of 17 items passed, 0 s
-    SIGNOFF PASS iapetus_sf: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS iapetus_sf: 30 passed; not applicable: frozen, antenna, rebuilt, faults
     build/sf_bank/5_final.def: OK
-    build/eco/iapetus_sf/6_eco.def: OK
+    build/iapetus_sf/5_final.def: OK
 
     signoff run -j 4 signoff/sf_bank_1g.toml --release --out build/1g/signoff/sf_bank_1g
     PASS  lock         3 of 3 items passed, 0 s
-    PASS  drc          3 of 3 items passed, 2090 s
+    PASS  drc          3 of 3 items passed, 692 s
             note: the deck ran on 36 of the die's 168 windows; --seed draws others
     PASS  goals        2 of 2 items passed, 0 s
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS sf_bank_1g: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     signoff run -j 4 signoff/iapetus_sf_1g.toml --release --out build/1g/signoff/iapetus_sf_1g
     PASS  lock         3 of 3 items passed, 0 s
-    PASS  drc          3 of 3 items passed, 4609 s
+    PASS  drc          3 of 3 items passed, 2167 s
             note: the deck ran on 154 of the die's 768 windows; --seed draws others
     PASS  levels       1 of 1 items passed, 0 s
     PASS  goals        4 of 4 items passed, 0 s
@@ -206,14 +227,14 @@ order and the hand-offs).
 
     signoff run -j 4 signoff/sf_bank_lp.toml --release --out build/lp/signoff/sf_bank_lp
     PASS  lock         2 of 2 items passed, 0 s
-    PASS  drc          3 of 3 items passed, 2130 s
+    PASS  drc          3 of 3 items passed, 704 s
             note: the deck ran on 36 of the die's 168 windows; --seed draws others
     PASS  goals        2 of 2 items passed, 0 s
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS sf_bank_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     signoff run -j 4 signoff/iapetus_sf_lp.toml --release --out build/lp/signoff/iapetus_sf_lp
     PASS  lock         2 of 2 items passed, 0 s
-    PASS  drc          3 of 3 items passed, 4571 s
+    PASS  drc          3 of 3 items passed, 2239 s
             note: the deck ran on 154 of the die's 768 windows; --seed draws others
     PASS  levels       1 of 1 items passed, 0 s
     PASS  goals        4 of 4 items passed, 0 s
@@ -224,7 +245,7 @@ order and the hand-offs).
 
     signoff run -j 4 signoff/sf_bank_wide.toml --release --out build/wide/signoff/sf_bank_wide
     PASS  lock         3 of 3 items passed, 0 s
-    PASS  drc          3 of 3 items passed, 2084 s
+    PASS  drc          3 of 3 items passed, 698 s
             note: the deck ran on 36 of the die's 168 windows; --seed draws others
     PASS  goals        2 of 2 items passed, 0 s
     PASS  record       16 of 16 items passed, 0 s
@@ -233,7 +254,7 @@ order and the hand-offs).
     build/wide/lp/iapetus_sf/5_final.def: OK
     signoff run -j 4 signoff/iapetus_sf_wide.toml --release --out build/wide/signoff/iapetus_sf_wide
     PASS  lock         3 of 3 items passed, 0 s
-    PASS  drc          3 of 3 items passed, 4628 s
+    PASS  drc          3 of 3 items passed, 2235 s
             note: the deck ran on 154 of the die's 768 windows; --seed draws others
     PASS  levels       1 of 1 items passed, 0 s
     PASS  goals        4 of 4 items passed, 0 s
