@@ -736,3 +736,10 @@ The items below are open, or limit what the figures show.
   does not judge which supply a cell is on, the clamps as isolation, or
   behaviour with a domain off. The rail simulation stands in for the
   last.
+- The tops' static drop on ``VSS`` reads 1.65% against their 1.7% share
+  in every part, with the bump array of section 6.2, and peaks at the
+  tracker's attribute macros in the strip. A package that places fewer
+  ``VSS`` bumps near the strip leaves no margin.
+- The mesh ports' registers spread over 105 ps of clock arrival at the
+  slow corner (section 3.1), against 86 ps in release 1.1's ECO top. The
+  port budgets count from the mean arrival, as sign-off measures them.
