@@ -72,6 +72,7 @@ include tests/tests.mk
 include tests/gated.mk
 include tests/merges.mk
 include tests/linktests.mk
+include tests/regions.mk
 include flow/handoff.mk
 
 # ----------------------------------------------------------------------
@@ -125,7 +126,8 @@ ci-checks:
 	$(MAKE) -j6 --output-sync=recurse ci-function-bank ci-function-top tests \
 	  ci-early-1g ci-early-lp ci-early-wide ci-function-wide \
 	  ci-merges ci-merges-lp ci-merges-wide ci-gated-lp ci-gated-wide \
-	  ci-linktests ci-linktests-1g ci-linktests-lp ci-linktests-wide
+	  ci-linktests ci-linktests-1g ci-linktests-lp ci-linktests-wide \
+	  ci-regions ci-regions-1g ci-regions-lp ci-regions-wide
 
 # Exact MERGES count and late reads of the gated macros, by part
 ci-merges:

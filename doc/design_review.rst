@@ -178,7 +178,10 @@ Check section of the IAPETUS-SF Implementation Plan.
        The set of that access stays busy for issue until edge 8 inclusive,
        and every entry of the region, whatever its age, waits for the last
        invalidation response of the evicting entry.
-     - ``test=hazards`` (a request 1 to 10 cycles after an eviction)
+     - ``test=hazards`` (a request 1 to 10 cycles after an eviction);
+       ``make regions-check`` (a request 1 to 12 cycles after the
+       eviction of a region whose tag bits 12 to 23 are all 0 or all 1,
+       to that region or to the one that differs in tag bit 23 alone)
      - closed
    * - DR-14
      - Two banks started on the same edge return their results on the same
